@@ -1,0 +1,137 @@
+Denizli-OPE design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later by reading the plan and the
+requirements. Each row below is a failing case that held for the plan, with
+the change that answers it and the test or run that covers it. Rows D1 to D10
+come from the first round and D11 to D13 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The throughput budget left out the tile turnover. A 60-step tile at 79%
+       crossbar efficiency computes in about 4,860 cycles, and a drain of
+       1,024 cycles a partition, one partition at a time, gave 36 to 39
+       products a cycle against the 40 required.
+     - high
+     - A result link carries 8 sums a beat, and the result packet takes the
+       partitions in turn so that all four drain together at the rate of the
+       output stream. The sustained run is two back-to-back 64-step tiles with
+       the turnover inside the window. The performance model of the whole
+       engine must show 68% of peak before the arbitration is built.
+     - performance model record; bench run ``workload``
+       (``FIGURE sustained_peak_pct``)
+   * - D2
+     - The hazard rules missed one slot in flight. With grants at t and t + 3
+       on one address, the second operation read the SRAM before the first
+       wrote it and added onto the stale sum, so a product was lost.
+     - high
+     - The crossbar output drives the read address (XR), the adder has four
+       stages, and every distance is covered by the step rule or a named
+       forward, as the hazard table in the plan gives.
+     - bench run ``repeat`` (distances 1 to 8); assertion on step order per
+       address in every bank pipeline
+   * - D3
+     - Bank sums were never cleared after reset. The first tile after power-up
+       or a core reset added onto the unknown contents, and the kit's register
+       file model also ORs every write into the old word.
+     - high
+     - The partition writes zeros over every bank word after each reset release
+       and returns no credit before that. The project's own SRAM models use
+       plain writes.
+     - reset runs (first tile after each release); gate simulation from all ones
+   * - D4
+     - The synchronous reset never reached a gated partition. The root gate
+       closed before the reset had crossed the spine stages.
+     - high
+     - The reset at every spine stage is ORed into each root-gate enable.
+     - four-state simulation with no unknown control output after reset; run
+       ``reset_core``
+   * - D5
+     - An empty step broke the order of steps at a bank. Steps 10 and 12 hit
+       row 5, column 7 and step 11 had no product in the partition, so the
+       parity of step 12 equalled that of step 10 and step 12 was granted
+       first (2^24 + 1.0 + 2.0 gave 16777220 instead of 16777218).
+     - high
+     - A feeder skips a step without a product for its partition, so step
+       numbers and parities count only steps with work.
+     - bench run ``repeat`` with that exact case
+   * - D6
+     - A lone core reset broke the stream framing. The fabric side learned of
+       it late, accepted beats and lost them, and a result packet cut in the
+       middle never got ``out_last``.
+     - medium
+     - A fabric-side in-packet bit that only the fabric reset clears, the cut
+       input packet dropped through its ``in_last``, and a closing beat for a
+       cut result packet.
+     - bench run ``reset_core`` with the reset at every beat of a packet
+   * - D7
+     - One configuration served two live tiles. Partition 0 drained and started
+       tile T + 1 while partition 3 still worked on tile T.
+     - medium
+     - The configuration travels with its tile in the staging half, and each
+       feeder hands it to its partition at that partition's tile boundary.
+     - bench run ``two_tiles``
+   * - D8
+     - The top's share of the IR budget cannot be met with one M8 or M9 strap
+       per bump pitch. At about 5 W/mm2 a sparse mesh dropped 38 to 192 mV
+       against 12.6 mV.
+     - high
+     - A dense M8 and M9 mesh, power straps on M7 over the partitions, and a
+       drop analysis with real bump sources on the first floorplan.
+     - IR estimate on the first floorplan; own IR script; sign-off ir
+   * - D9
+     - The gate budget was about 1.5 times optimistic. The arbitration loop
+       needed about 650 ps, and a three-stage FP32 adder would have needed SLVT
+       on far more than 28% of the cells.
+     - medium
+     - 30 ps a LVT level, request matrix and eligibility registered one cycle
+       ahead, and four adder stages.
+     - placed timing at SS; SLVT share script
+   * - D10
+     - The partition outline was sized before scan, taps, clock tree and
+       repair, so 57% at synthesis became about 68% at the end.
+     - high
+     - The outline follows from the synthesized area with the scan swap and an
+       allowance for taps, tree and repair.
+     - floorplan check script in CI on the placed layout
+   * - D11
+     - Two sums share each SRAM word, but hazards were checked on the 8-bit sum
+       address. Products at addresses 2 and 3 of one bank, granted in cycles 0
+       and 1, both read the word before either wrote it, so the second write
+       restored the old sum at address 2. With half-word writes the read at
+       distance 6 still meets the write of the same word at one edge.
+     - high
+     - Hazards are checked on the 7-bit word. Each operation carries the
+       neighbouring sum, refreshed from every write to its word, and writes the
+       whole word. The word written in the previous cycle replaces read data
+       that meets a write. The SRAM model returns corrupted data on such a
+       collision so that a missing forward shows.
+     - bench run ``repeat`` (neighbouring sums at distances 1 to 8); SRAM
+       model collision check in the primitives bench
+   * - D12
+     - A lone core reset dropped ``in_ready`` and ``out_valid`` asynchronously
+       to ``clk_fab``, so the router and the engine could disagree on whether
+       a beat was taken, and a beat on offer was withdrawn.
+     - high
+     - A lone core reset is synchronized into ``clk_fab``. ``in_ready`` and
+       ``out_valid`` change only on ``clk_fab`` edges, an offered beat is held
+       until taken, and the core stays in reset until the fabric side has
+       stopped and both FIFOs are cleared on both sides.
+     - bench run ``reset_core`` (port assertions on the handshake)
+   * - D13
+     - After a lone core reset the engine went on in the middle of a tile.
+       The sender kept sending steps, and the engine returned a full result
+       that lacked the steps before the reset, with nothing to mark it.
+     - high
+     - After every reset the engine discards whole packets until a CONFIG
+       arrives, and the interrupted tile gives no result.
+     - bench run ``reset_core`` (segments after each reset)

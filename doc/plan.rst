@@ -1,0 +1,274 @@
+Denizli-OPE plan
+================
+
+Denizli-OPE is the dual-sparse outer-product engine of the training
+accelerator, built in ASAP7 for 1.4 GHz at the slow corner (SS, 0.63 V, 100 C)
+with hold also met at the fast corner. It is one top level, ``ope_top``, with
+four instances of one hardened partition, ``ope_part``. The ports, packets,
+number format and resets seen from outside are given in the interface
+specification (Denizli-OPE interface). This note gives the structure behind
+them, the floorplan, the clocking, power and scan plans, and the sizes and
+margins that follow.
+
+Sizes
+-----
+
+One package constant sets the size: ``WEIGHT_LANES`` (L) in ``ope_pkg``,
+accepted from 2 to 4. It is a package constant because a hardened block is
+instantiated without parameter overrides.
+
+========================================  ===============  ===================
+Item                                      per partition    engine at L = 4
+========================================  ===============  ===================
+tile rows                                 32               128
+tile columns                              32 L             128
+multipliers                               4 L              64
+requesters (skid queues) and banks        4 L              64
+bank SRAMs (fakeregfile_128x64)           4 L              64
+staging SRAMs (fakeram_256x128)                            8
+peak products a core cycle                4 L              64
+sustained goal, 50% random operands                        40 (62.5% of peak)
+========================================  ===============  ===================
+
+Levels, clocks and modes
+------------------------
+
+=========  ===========  ==============================  ===========  ==================
+Level      Module       Instances                       Signal       Supply
+=========  ===========  ==============================  ===========  ==================
+top        ``ope_top``  1                               M2 to M7     grid to M9
+partition  ``ope_part`` ``u_part0`` to ``u_part3``      M2 to M6     grid and pins to M6
+=========  ===========  ==============================  ===========  ==================
+
+===========  ========  =================  ============================================
+Clock        Port      Period             Domain
+===========  ========  =================  ============================================
+clk_core     clk_core  714 ps (1.4 GHz)   decoder, staging, distribution, partitions, drain
+clk_fab      clk_fab   1000 ps            fabric side of both stream FIFOs
+===========  ========  =================  ============================================
+
+=========  ===========  =============  ==============================================
+Mode       scan_en      scan_mode      Clocks
+=========  ===========  =============  ==============================================
+func       0            0              as above
+shift      1            1              both clock ports at 10 ns
+capture    0            1              functional periods (launch on capture)
+=========  ===========  =============  ==============================================
+
+SDC clock names equal the port names in every mode.
+
+Top-level units
+---------------
+
+Input FIFO
+  Asynchronous, 8 entries of 513 bits (data and ``in_last``), written on
+  ``clk_fab`` and read on ``clk_core``. Gray pointers cross through two-flop
+  synchronizers. The storage is bit-sliced along the south edge, each byte slice
+  above its own pins, and the pointer logic is at the centre with the
+  handshakes.
+
+Fabric-side stream control
+  The fabric side keeps the input in-packet bit and the output in-packet bit,
+  both reset by ``rst_fab_n`` alone, and the reset sequence below. It drops the
+  rest of an input packet that a core reset cut.
+
+Configuration decoder
+  Reads the input FIFO and applies the packet rules of the interface
+  specification. It passes the beats of taken ACT and WGT packets to the staging
+  loader and writes a tile descriptor (``tile_id``, ``negate``, ``relu``, step
+  count) for the result drain at each END.
+
+Operand staging
+  Eight 256 x 128 single-port SRAMs form two halves of four. Each beat of a
+  taken packet is written to one row of the half being loaded, bits
+  [128 k + 127 : 128 k] to SRAM k. A half holds the steps of one tile and
+  records the tile's configuration, whether it starts the tile and whether it
+  ends it. A half is sealed and handed to the distribution when the next step
+  might not fit (a WGT of 5 rows is assumed at the ACT header), when the tile
+  ends, or when it holds at least one step and a feeder waits with no sealed
+  half. The loader takes the other half once all four feeders have released it.
+
+Distribution
+  Four feeders, one per partition, each with its own read pointers into the
+  sealed half. They share the four SRAM read ports by round robin. Each feeder
+  has a prefix-sum unit on its 32-bit slice of the activation bitmap and one on
+  the 128-bit weight bitmap, two stages each, which turn bitmaps into
+  (coordinate, value) entries. A step with no product for the partition is
+  skipped, so a partition's step numbers count only steps with work. A feeder
+  sends ``cfg_*`` before the first step of a half that starts a tile and
+  ``act_end`` after the last step of a half that ends one.
+
+Spine
+  Two register stages from each feeder to its partition's ports and two back,
+  the same for all four partitions, plus the registers inside the partition.
+
+Root clock gates
+  One ``ope_clock_gate`` a partition, placed at the partition's clock pin. Its
+  enable is computed one cycle ahead and registered beside the gate. It is high
+  while the core reset is asserted at any spine stage, while the feeder will
+  send in the next cycle, for 8 cycles after the last beat sent (the round trip
+  of the spine), and while the partition's ``sts_busy`` is high.
+
+Result drain
+  Takes the tile descriptors in END order. The header is sent once all four
+  partitions offer their first result beat. Each data beat is two result beats
+  of one partition, partitions in turn 0, 1, 2, 3. A small buffer at the top
+  end of each partition's result link covers the spine's round trip.
+
+Output FIFO
+  Asynchronous, 8 entries of 513 bits, ``clk_core`` to ``clk_fab``, bit-sliced
+  like the input FIFO.
+
+Partition units
+---------------
+
+Loop order is weight-stationary. The array holds one weight group (one weight
+beat, up to L weights) while the activation beats of the step (up to four
+entries each) pass, so every weight crosses the spine once a step.
+
+1. Operand buffers. The activation buffer holds 16 beats (two steps of up to
+   eight) and replays the current step's beats for every weight group. Its beats
+   are freed, and their credits returned, after the step's last weight group.
+   The weight FIFO holds 12 beats.
+2. Multiplier array. 4 x L BF16 multipliers, two stages, with the products
+   exact in FP32 and the ``negate`` of the tile applied. The bank, address and
+   step parity of each product are computed beside them.
+3. Skid queues. One for each array position (4 L requesters), 8 entries deep.
+   The four oldest entries of a queue may request. The array stalls when a queue
+   could overflow, counting the products in the multiplier stages.
+4. Arbiters. Each bank grants one requester a cycle, round robin. A requester
+   drives two buses into the crossbar, one for even banks and one for odd banks,
+   and accepts at most one grant on each, oldest entry first. The request matrix
+   and the eligibility are registered one cycle ahead, so the loop that closes
+   in one cycle is only grant, accept and window update. A bank serves one step
+   at a time: it may grant products of step k + 1 only after it has granted
+   every product of step k (counted per bank and step parity from array issue),
+   and no earlier than the fourth cycle after its last grant of step k. At most
+   two steps are in the crossbar, so the array does not issue step k + 2 while
+   any bank still has products of step k.
+5. Scatter crossbar. A 4 L : 1 multiplexer a bank, carrying the product, its
+   8-bit bank address and the step parity.
+6. Bank pipeline, one a bank: grant (G), crossbar transfer that drives the SRAM
+   read address (XR), read data (D), four adder stages (A1 to A4) and write
+   (W). That is 7 cycles from grant to write.
+7. Drain reader. After the tile's last product has been written it reads word
+   w of every bank, sends the L result beats of that word and writes zeros
+   behind itself. After every reset it writes zeros over all 128 words of every
+   bank in parallel before ``sts_ready`` rises.
+
+Bank mapping
+~~~~~~~~~~~~
+
+For partition row i (0 to 31) and column j (0 to 32 L - 1), with i = 4 iq + ir
+and j = L jq + jr, the bank is (ir xor (jq mod 4)) L + ((jr + iq) mod L) and the
+address is 32 iq + jq. The mapping is a bijection, and a dense step hits 4 L
+different banks in every array cycle. The 64-bit SRAM word w holds the sums at
+addresses 2 w (bits [31:0]) and 2 w + 1 (bits [63:32]).
+
+Bank hazards
+~~~~~~~~~~~~
+
+Hazards are checked on the 7-bit word, because the two sums of a word are
+written together. Every operation carries the whole word through the pipeline:
+its own sum, which goes through the adder, and the neighbouring sum, which is
+refreshed from every write to the same word while the operation is in flight.
+An operation is said to be at distance d from an earlier one on the same word
+when it was granted d cycles later.
+
+========  ==================================  ==========================================
+d         same address                        neighbouring address
+========  ==================================  ==========================================
+1 to 3    never granted (step rule)           no stall, neighbour refreshed at each write
+4         sum forwarded from W into A1        neighbour refreshed
+5         word forwarded from W into D        word forwarded from W into D
+6         last written word into D            last written word into D
+7 or more read from the SRAM                  read from the SRAM
+========  ==================================  ==========================================
+
+At d = 6 the read and the write meet at one clock edge, where the macro gives
+undefined data, so the word written in the previous cycle is kept in a register
+and replaces the read data. Within one step every address at a bank is
+different, and the step rule keeps products of the next step at least four
+cycles behind, so a repeat address waits at most three cycles, less than the
+adder's latency.
+
+Resets
+------
+
+Each domain has a reset synchronizer (``ope_reset_sync``) that asserts
+asynchronously and releases after two edges. All other flip-flops take the
+synchronized reset synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset.
+
+* ``rst_fab_n`` feeds the fabric synchronizer, and the AND of both reset ports
+  feeds the core synchronizer, so either port resets the core at once.
+  ``in_ready`` and ``out_valid`` are gated by the fabric synchronizer's output,
+  so they are 0 while ``rst_fab_n`` is low.
+* The fabric side sees a lone core reset through a two-flop synchronizer on
+  ``rst_core_n``. It then lowers ``in_ready`` on its next edge, waits until the
+  offered result beat is taken, sends the closing beat if a result packet is
+  open, and clears its FIFO pointers.
+* The fabric side then raises a hold request to the core. The core, which is in
+  reset, clears its own FIFO pointers while it sees the request and returns it
+  as an acknowledge. The fabric side waits for the acknowledge and for
+  ``rst_core_n`` to be high, and drops the request. Only then is the core's
+  reset released. The FIFO pointers are never cleared on one side while the
+  other side uses them, so no stale entry is read.
+* The core reset passes the spine stages to the partitions, and the root gate
+  enables include it, so a gated partition always sees its reset.
+* Each partition clears its banks (128 cycles) and raises ``sts_ready``. When
+  all four are ready, the top tells the fabric side through a synchronizer, and
+  ``in_ready`` may rise.
+
+Timing budget
+-------------
+
+At 714 ps, less 21.5 ps of setup uncertainty, 5% OCV, flop clock-to-output
+(about 97 ps for an RVT scan flop) and setup, about 540 ps remain for logic. We
+budget 30 ps a gate level in LVT at SS, so a stage holds about 18 levels. The
+loops that must close in one cycle are grant, accept and window update. The
+adder has four stages and the prefix sums two. The bank SRAM's read data
+(218 ps typical, 10% derated as a typical-only view) is registered before use.
+
+Every partition port is registered inside the partition, and the partition's
+constraints give 55% of the period (393 ps) to the outside on every port, which
+leaves 321 ps from a pin to its first register or from the last register to the
+pin.
+
+Top-level structure
+-------------------
+
+``ope_top`` holds the stream side and the distribution side as separate
+modules, joined by the load stream and the partitions' links.
+
+==================  ================  ====================================================
+Instance            Module            Contents
+==================  ================  ====================================================
+``u_stream``        ``ope_stream``    both asynchronous FIFOs, fabric-side control, reset
+                                      synchronizers and sequencing, test-mode control
+``u_decoder``       ``ope_decoder``   packet rules, tile descriptors
+``u_distribution``  ``ope_distribution``  staging (``u_staging``), feeders, spine, root gates
+``u_drain``         ``ope_drain``     result links from the partitions, result packets
+``u_part0`` to 3    ``ope_part``      the partitions
+==================  ================  ====================================================
+
+The load stream from the decoder to the staging loader carries one beat a
+cycle with valid and ready:
+
+================  =====  ===================================================
+Signal            Width  Meaning
+================  =====  ===================================================
+``load_valid``    1      a beat is offered
+``load_ready``    1      the loader takes it
+``load_op``       3      1 CONFIG, 2 ACT, 3 WGT, 4 END
+``load_first``    1      header beat of the packet
+``load_last``     1      last beat of the packet
+``load_abort``    1      with ``load_last``: the packet is malformed, drop it
+``load_data``     512    the beat as received
+================  =====  ===================================================
+
+CONFIG and END are single beats, with the configuration fields in
+``load_data`` as in the packet header. Only ACT and WGT packets that the
+decoder takes are sent, and a step is committed in the staging only by the
+last beat of its WGT packet. Rows of a step that is not committed (an aborted
+packet, or an ACT that an END leaves pending) are given back.
