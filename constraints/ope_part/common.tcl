@@ -1,0 +1,62 @@
+# Shared by the mode files, which set ope_mode to func, shift, capture or flow.
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+if {$ope_mode eq "shift"} {
+  set core_period 10000
+  set core_setup_margin 300
+} else {
+  set core_period 714
+  set core_setup_margin 21.5
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# TEST CONTROLS
+# Each mode holds the test inputs at their mode values; the flow leaves them
+# free so that shift paths get hold repair too.
+if {$ope_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$ope_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+} elseif {$ope_mode eq "capture"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The bank SRAM view is typical only, so it carries 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64}]
+
+# SPINE PORTS
+# The top's spine register and wire take 55% of the period, so every port
+# keeps 45% inside the partition for its pin-to-register path.
+if {$ope_mode eq "shift"} {
+  set port_budget 5500
+} else {
+  set port_budget 393
+}
+set spine_inputs [get_ports {rst_core_n cfg_* act_* wgt_* res_ready}]
+set spine_outputs [get_ports {cfg_credit act_credit wgt_credit res_valid res_data[*] res_last sts_*}]
+if {![info exists ope_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max $port_budget $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max $port_budget $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# TEST PORTS
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max $port_budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

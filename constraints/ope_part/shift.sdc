@@ -1,0 +1,2 @@
+set ope_mode shift
+source constraints/ope_part/common.tcl

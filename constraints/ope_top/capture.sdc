@@ -1,0 +1,2 @@
+set ope_mode capture
+source constraints/ope_top/common.tcl

@@ -1,0 +1,98 @@
+# Shared by the mode files, which set ope_mode to func, shift, capture or flow.
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+if {$ope_mode eq "shift"} {
+  set core_period 10000
+  set fabric_period 10000
+  set core_setup_margin 300
+  set fabric_setup_margin 300
+} else {
+  set core_period 714
+  set fabric_period 1000
+  set core_setup_margin 21.5
+  set fabric_setup_margin 30
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fab -period $fabric_period [get_ports clk_fab]
+set_clock_uncertainty -setup $core_setup_margin [get_clocks clk_core]
+set_clock_uncertainty -setup $fabric_setup_margin [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
+
+# TEST CONTROLS
+# Each mode holds the test inputs at their mode values; the flow leaves them
+# free so that shift paths get hold repair too.
+if {$ope_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$ope_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+} elseif {$ope_mode eq "capture"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM views are typical only, so they carry 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128}]
+
+# STREAM PORTS
+if {$ope_mode eq "shift"} {
+  set port_budget 4000
+} else {
+  set port_budget 400
+}
+set stream_inputs [get_ports {in_valid in_last in_data[*] out_ready}]
+set stream_outputs [get_ports {in_ready out_valid out_last out_data[*]}]
+if {![info exists ope_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+set fabric_outside [at_mean_arrival clk_fab]
+set_input_delay {*}$fabric_outside -max $port_budget $stream_inputs
+set_input_delay {*}$fabric_outside -min 0 $stream_inputs
+set_output_delay {*}$fabric_outside -max $port_budget $stream_outputs
+set_output_delay {*}$fabric_outside -min 0 $stream_outputs
+
+# TEST PORTS
+set core_chains {}
+for {set chain 0} {$chain < 38} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]
+set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
+set fabric_scan_in [get_ports {scan_in[38] scan_in[39]}]
+set fabric_scan_out [get_ports {scan_out[38] scan_out[39]}]
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max $port_budget [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -max $port_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $port_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$fabric_outside -max $port_budget $fabric_scan_in
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $port_budget $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
+
+# RESETS
+# Both reset ports are asynchronous and reach only reset synchronizers and the
+# two-flop synchronizer of the core reset into clk_fab, so they get a bound
+# instead of a budget.
+set reset_ports [get_ports {rst_core_n rst_fab_n}]
+set_max_delay 714 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# CLOCK CROSSINGS
+# The stream FIFOs, the reset handshake and the engine-ready flag cross between
+# the asynchronous clocks through synchronizers or synchronizer-qualified FIFO
+# words. A bound of one core period keeps the skew between the bits of a Gray
+# pointer and the age of a FIFO word below one destination cycle.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]

@@ -1,0 +1,2 @@
+set ope_mode flow
+source constraints/ope_top/common.tcl

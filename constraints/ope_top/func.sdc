@@ -1,0 +1,2 @@
+set ope_mode func
+source constraints/ope_top/common.tcl
