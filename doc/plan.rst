@@ -132,22 +132,25 @@ entries each) pass, so every weight crosses the spine once a step.
    The weight FIFO holds 12 beats.
 2. Multiplier array. 4 x L BF16 multipliers, two stages, with the products
    exact in FP32 and the ``negate`` of the tile applied. The bank, address and
-   step parity of each product are computed beside them.
+   step tag of each product are computed beside them.
 3. Skid queues. One for each array position (4 L requesters), 8 entries deep.
    The four oldest entries of a queue may request. The array stalls when a queue
    could overflow, counting the products in the multiplier stages.
 4. Arbiters. Each bank grants one requester a cycle, round robin. A requester
-   drives two buses into the crossbar, one for even banks and one for odd banks,
-   and accepts at most one grant on each, oldest entry first. The request matrix
-   and the eligibility are registered one cycle ahead, so the loop that closes
-   in one cycle is only grant, accept and window update. A bank serves one step
-   at a time: it may grant products of step k + 1 only after it has granted
-   every product of step k (counted per bank and step parity from array issue),
-   and no earlier than the fourth cycle after its last grant of step k. At most
-   two steps are in the crossbar, so the array does not issue step k + 2 while
-   any bank still has products of step k.
+   drives four buses into the crossbar, one for each bank group (bank mod 4),
+   and accepts at most one grant on each, oldest entry first. The request
+   matrix and the eligibility are registered one cycle ahead, so the loop that
+   closes in one cycle is only grant, accept and window update. A bank serves
+   one step at a time: it may grant products of a step only after it has
+   granted every product of the older steps (counted per bank and step from
+   array issue), and no earlier than the fourth cycle after its last grant of
+   an older step. Products carry a 2-bit step tag, and the partition keeps its
+   oldest open step, because with a bank that has no product of step k the
+   products of steps k - 1 and k + 1 meet at that bank and one parity bit
+   cannot order them. At most two steps are in the crossbar, so the array does
+   not issue step k + 2 while any bank still has products of step k.
 5. Scatter crossbar. A 4 L : 1 multiplexer a bank, carrying the product, its
-   8-bit bank address and the step parity.
+   8-bit bank address and the step tag.
 6. Bank pipeline, one a bank: grant (G), crossbar transfer that drives the SRAM
    read address (XR), read data (D), four adder stages (A1 to A4) and write
    (W). That is 7 cycles from grant to write.
@@ -272,3 +275,23 @@ CONFIG and END are single beats, with the configuration fields in
 decoder takes are sent, and a step is committed in the staging only by the
 last beat of its WGT packet. Rows of a step that is not committed (an aborted
 packet, or an ACT that an END leaves pending) are given back.
+
+Arbitration choice
+------------------
+
+The cycle-level performance model of the whole engine (run record
+Performance model) gave these sustained figures, in percent of peak, for two
+back-to-back 64-step tiles at 50% random density:
+
+===================================================  =====  =====  =====
+Crossbar                                             L = 2  L = 3  L = 4
+===================================================  =====  =====  =====
+two buses a requester, stall by address              73.7   69.5   67.0
+two buses a requester, step-switch guard             72.2   68.3   65.9
+four bank-group buses a requester, step guard        76.6   72.7   70.9
+===================================================  =====  =====  =====
+
+The plan asks for at least 68% before the arbitration is built, so we use four
+bank-group buses. The tile turnover takes about 12% of the window at L = 4,
+because the output stream needs 1,434 core cycles for one tile's sums whatever
+the order of the result packet.
