@@ -1,0 +1,71 @@
+# SETTINGS FROM MAKE
+set top        $::env(SYNTH_TOP)
+set out_dir    $::env(SYNTH_OUT)
+set rtl_files  $::env(SYNTH_FILES)
+set inc_dirs   $::env(SYNTH_INCLUDES)
+set boxes      $::env(SYNTH_BLACKBOXES)
+set keep_mods  $::env(SYNTH_KEEP)
+set sdc_file   $::env(SYNTH_SDC)
+set resets     $::env(SYNTH_RESETS)
+
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# RVT comes first so that flops and clock buffers default to it; the macros come
+# last because the first library sets the time unit (ps) for every option below.
+read_lef -tech $::env(TECH_LEF)
+read_lef -library $::env(CELL_LEFS)
+read_lef -library $::env(MACRO_LEFS)
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(MACRO_LIBS_SS) {
+  read_liberty $lib
+}
+
+# CELL RESTRICTIONS
+set_dont_use -quiet $::env(DONT_USE_CELLS)
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# REGISTERS AND HIERARCHY
+# Registers keep their names, their polarity and their count, so that the
+# rtl check can pair them; this has to hold from the first netlist that sizes
+# the floorplan, because it adds about 5% of cells.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+if {[llength $resets]} {
+  set_reset_inputs $resets
+}
+if {[llength $keep_mods]} {
+  set_keep_hierarchy -in_place {*}$keep_mods
+}
+
+# THRESHOLD MIX
+# The leakiest twin of a cell is priced up, to hold SLVT under the
+# specification's share of cells.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# SOURCES
+set rtl_args [list -top $top]
+foreach dir $inc_dirs {
+  lappend rtl_args -include $dir
+}
+foreach box $boxes {
+  lappend rtl_args -blackbox $box
+}
+read_rtl {*}$rtl_args {*}$rtl_files
+link_design $top
+
+# CONSTRAINTS
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc_file
+
+# SYNTHESIS
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# OUTPUTS
+report_results > $out_dir/synth_results.txt
+report_cell_usage -flat > $out_dir/synth_cells.txt
+report_design_area > $out_dir/synth_area.txt
+report_checks -path_count 20 > $out_dir/synth_paths.txt
+write_netlist $out_dir/synth.v
