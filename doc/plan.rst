@@ -58,7 +58,7 @@ capture    0            1              functional periods (launch on capture)
 SDC clock names equal the port names in every mode.
 
 Top-level units
----------------
+---------
 
 Input FIFO
   Asynchronous, 8 entries of 513 bits (data and ``in_last``), written on
@@ -120,7 +120,7 @@ Output FIFO
   like the input FIFO.
 
 Partition units
----------------
+---------
 
 Loop order is weight-stationary. The array holds one weight group (one weight
 beat, up to L weights) while the activation beats of the step (up to four
@@ -295,3 +295,52 @@ The plan asks for at least 68% before the arbitration is built, so we use four
 bank-group buses. The tile turnover takes about 12% of the window at L = 4,
 because the output stream needs 1,434 core cycles for one tile's sums whatever
 the order of the result packet.
+Floorplan
+---------
+
+The partition outline is computed by the floorplan step from the netlist that
+it reads, so that it follows every new synthesis. The factors live in
+``flow/ope_part/outline.tcl`` and the arithmetic in
+``flow/ope_part/floorplan.tcl``. The final utilization counts standard
+cells, taps and macros over the core, and must be 57%.
+
+===============================  ===========  =============================================
+Quantity                         Value        Source
+===============================  ===========  =============================================
+Synthesized cell area            *A*          the netlist, macros excluded
+Scan swap growth                 1.12         SDFH flops replace DFFHQN flops
+Tree, repair and hold growth     1.15         allowance from scan netlist to routing
+Tap share of the core            0.6%         TAPCELL every 25 um and at row ends
+Bank SRAMs (16)                  4,494 um2    16 x 8.36 x 33.6 um
+Target utilization               57%          the specification
+===============================  ===========  =============================================
+
+The core area is then
+
+    core = (1.12 x 1.15 x A + 4,494 um2) / (0.57 - 0.006)
+
+The height is set by the bank columns. Four banks on a pitch of 33.75 um
+(125 rows) stack to 134.85 um, which must fill the north two thirds of the
+core, so the core is 202.5 um high (750 rows). The width is the core area
+over that height, rounded up to 0.432 um, and is never less than the four
+columns, the two shared channels of 20 um and the 2.16 um gap between the
+middle columns (75.6 um).
+
+At the architecture's estimate of 70,000 cells and the mean cell area of a
+20,000-cell test block (0.13 um2), *A* is about 9,100 um2. That gives a core
+of 28,750 um2, 142.1 x 202.5 um, with two pipeline channels of 53.3 um. The
+die adds 1.08 um on every side (144.3 x 204.7 um). The width is to be read
+again from the first synthesis of the real partition.
+
+The top follows from the partition row. Its core is four partition widths
+plus three channels of 12 um, and its height is the partition, the spine band
+(20 um), a feeder band (20 um), the staging SRAMs (84 um) and the FIFO band
+along the south edge (16 um), 344.7 um in all. With the partition above, the
+top core is about 613 x 345 um. The partition pitch is rounded down to the
+0.144 um grid on which macros are placed, so that no channel grows beyond
+12 um.
+
+Pins of the top follow ``flow/ope_top/pin_order.txt``, which
+``scripts/pin_order.py`` writes from the rule in the interface
+specification. The 1,116 pins are spread evenly along the south edge on M5
+at a pitch of 0.576 um (for a 613 um die).

@@ -1,0 +1,178 @@
+THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC_DIR ?= constraints
+PART_DESIGN ?= designs/ope_part.json
+TOP_DESIGN ?= design.json
+CORNERS ?= ss ff
+VIEW_CORNERS ?= ss tt ff
+
+include tools/tools.mk
+
+export THREADS PLATFORM_DIR
+export FLOW_DIR := flow
+
+STAMP = $(PYTHON) scripts/stamp.py
+FIELD = $(PYTHON) scripts/design_files.py
+
+.PHONY: all flow synth floorplan place views check pin-order versions clean-part clean-top FORCE
+.PHONY: part-synth part-floorplan part-place part-views top-synth top-floorplan top-place
+all: flow
+
+# LIBRARIES
+LEF_DIR := $(PLATFORM_DIR)/lef
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+VT_ORDER := RVT LVT SLVT
+
+# $(1) corner tag: SS, FF or TT
+cell_libs = $(foreach vt,$(VT_ORDER),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# Cells without a scan twin (DFFHQx4, DFFLQx4), the kit's barred sizes, scan
+# flops and clock gates, which only the RTL and the scan swap place.
+DONT_USE_CELLS := DFFHQx4_* DFFLQx4_* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+LAYOUT_DONT_USE := DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+TYPICAL_ONLY_MACROS := fakeregfile_128x64 fakeram_256x128
+SETUP_UNCERTAINTY := clk_core 21.5
+
+export TECH_LEF DONT_USE_CELLS LAYOUT_DONT_USE TYPICAL_ONLY_MACROS SETUP_UNCERTAINTY
+export SDC_HELPER_DIR := /opt/signoff
+
+# PARTITION
+PART := $(BUILD)/ope_part
+PART_MACRO := fakeregfile_128x64
+PART_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/$(PART_MACRO).lef
+PART_SDC := $(SDC_DIR)/ope_part/flow.sdc
+PART_SDC_ALL = $(PART_SDC) $(wildcard $(SDC_DIR)/ope_part/*.tcl)
+PART_RTL = $(shell $(FIELD) $(PART_DESIGN) files)
+PART_INC = $(shell $(FIELD) $(PART_DESIGN) inc)
+PART_RESETS = $(shell $(FIELD) $(PART_DESIGN) resets)
+
+part_env = BLOCK=ope_part BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) LEFS="$(PART_LEFS)" \
+  LIBS_SS="$(call cell_libs,SS) $(LIB_DIR)/$(PART_MACRO).lib" \
+  LIBS_FF="$(call cell_libs,FF) $(LIB_DIR)/$(PART_MACRO).lib" \
+  LIBS_TT="$(call cell_libs,TT) $(LIB_DIR)/$(PART_MACRO).lib"
+
+# TOP
+TOP := $(BUILD)/ope_top
+TOP_MACRO := fakeram_256x128
+TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/$(TOP_MACRO).lef $(PART)/views/ope_part.lef
+TOP_SDC := $(SDC_DIR)/ope_top/flow.sdc
+TOP_SDC_ALL = $(TOP_SDC) $(wildcard $(SDC_DIR)/ope_top/*.tcl)
+TOP_RTL = $(shell $(FIELD) $(TOP_DESIGN) files)
+TOP_INC = $(shell $(FIELD) $(TOP_DESIGN) inc)
+TOP_RESETS = $(shell $(FIELD) $(TOP_DESIGN) resets)
+
+top_env = BLOCK=ope_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) LEFS="$(TOP_LEFS)" \
+  LIBS_SS="$(call cell_libs,SS) $(LIB_DIR)/$(TOP_MACRO).lib $(PART)/views/ope_part_ss.lib" \
+  LIBS_FF="$(call cell_libs,FF) $(LIB_DIR)/$(TOP_MACRO).lib $(PART)/views/ope_part_ff.lib" \
+  LIBS_TT="$(call cell_libs,TT) $(LIB_DIR)/$(TOP_MACRO).lib $(PART)/views/ope_part_tt.lib"
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# SYNTHESIS
+# $(1) build folder, $(2) top, $(3) RTL, $(4) includes, $(5) SDC, $(6) macro,
+# $(7) black boxes, $(8) modules kept apart, $(9) resets
+synth_env = SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_FILES="$(3)" SYNTH_INCLUDES="$(4)" SYNTH_SDC=$(5) \
+  SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="$(8)" SYNTH_RESETS="$(9)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_LIBS="$(call cell_libs,SS)" MACRO_LIBS_SS="$(LIB_DIR)/$(6).lib" \
+  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(LEF_DIR)/$(6).lef"
+
+PART_KEEP ?=
+TOP_KEEP ?=
+
+$(PART)/synth.stamp: FORCE
+	@$(STAMP) $@ $(PART_RTL) $(PART_SDC_ALL) $(PART_DESIGN) tools/synth.tcl tools/tools.mk \
+	  --text "dont_use=$(DONT_USE_CELLS)" --text "keep=$(PART_KEEP)" --text "effort=$(SYNTH_EFFORT)" --text "leak=$(SYNTH_LEAK_PRICE)"
+
+$(PART)/synth.v: $(PART)/synth.stamp
+	$(call synth_env,$(PART),ope_part,$(PART_RTL),$(PART_INC),$(PART_SDC),$(PART_MACRO),,$(PART_KEEP),$(PART_RESETS)) \
+	  $(call run_synthesis,$(PART))
+
+$(TOP)/synth.stamp: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(TOP_SDC_ALL) $(TOP_DESIGN) tools/synth.tcl tools/tools.mk \
+	  --text "dont_use=$(DONT_USE_CELLS)" --text "keep=$(TOP_KEEP)" --text "effort=$(SYNTH_EFFORT)" --text "leak=$(SYNTH_LEAK_PRICE)"
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call synth_env,$(TOP),ope_top,$(TOP_RTL),$(TOP_INC),$(TOP_SDC),$(TOP_MACRO),ope_part,$(TOP_KEEP),$(TOP_RESETS)) \
+	  $(call run_synthesis,$(TOP))
+
+# LAYOUT STAGES
+# $(1) block, $(2) stage
+stage_inputs = flow/stages/$(2).tcl $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/$(1)/*.txt)
+
+$(PART)/floorplan.stamp: FORCE
+	@$(STAMP) $@ $(PART)/synth.v $(PART_SDC_ALL) $(call stage_inputs,ope_part,floorplan) --text "corners=$(CORNERS)"
+$(PART)/floorplan.odb: $(PART)/floorplan.stamp
+	$(part_env) CORNERS="$(CORNERS)" NETLIST=$(PART)/synth.v $(call run_layout,flow/stages/floorplan.tcl,$(PART)/floorplan.log)
+
+$(PART)/place.stamp: FORCE
+	@$(STAMP) $@ $(PART)/floorplan.odb $(PART_SDC_ALL) $(call stage_inputs,ope_part,place) --text "corners=$(CORNERS)"
+$(PART)/place.odb: $(PART)/place.stamp
+	$(part_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/place.tcl,$(PART)/place.log)
+
+# Views are written one corner a session, because a session with several
+# corners gives every view the slow corner's clock-to-output.
+$(PART)/views.stamp: FORCE
+	@$(STAMP) $@ $(PART)/place.odb $(PART_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_part/*.tcl)
+
+$(PART)/views/ope_part_%.lib: $(PART)/views.stamp
+	mkdir -p $(PART)/views
+	$(part_env) CORNERS=$* VIEW_STAGE=place WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
+	  $(call run_layout,flow/stages/views.tcl,$(PART)/views_$*.log)
+
+$(PART)/views/ope_part.lef: $(PART)/views/ope_part_ss.lib
+
+PART_VIEWS = $(PART)/views/ope_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/ope_part_$(corner).lib)
+
+$(TOP)/floorplan.stamp: FORCE
+	@$(STAMP) $@ $(TOP)/synth.v $(TOP_SDC_ALL) $(PART)/views/ope_part.lef \
+	  $(foreach corner,$(CORNERS),$(PART)/views/ope_part_$(corner).lib) \
+	  $(call stage_inputs,ope_top,floorplan) --text "corners=$(CORNERS)"
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(top_env) CORNERS="$(CORNERS)" NETLIST=$(TOP)/synth.v $(call run_layout,flow/stages/floorplan.tcl,$(TOP)/floorplan.log)
+
+$(TOP)/place.stamp: FORCE
+	@$(STAMP) $@ $(TOP)/floorplan.odb $(TOP_SDC_ALL) $(call stage_inputs,ope_top,place) --text "corners=$(CORNERS)"
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(top_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/place.tcl,$(TOP)/place.log)
+
+# TARGETS
+part-synth: $(PART)/synth.v
+part-floorplan: $(PART)/floorplan.odb
+part-place: $(PART)/place.odb
+part-views: $(PART_VIEWS)
+top-synth: $(TOP)/synth.v
+top-floorplan: part-views $(TOP)/floorplan.odb
+top-place: top-floorplan $(TOP)/place.odb
+
+synth: part-synth top-synth
+floorplan: part-floorplan top-floorplan
+place: part-place top-place
+views: part-views
+flow: part-place part-views top-place
+
+# CHECKS
+check: $(PART)/place.odb $(TOP)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --block ope_part --build $(PART) --lefs $(PART_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --block ope_top --build $(TOP) --lefs $(TOP_LEFS)
+
+pin-order:
+	$(PYTHON) scripts/pin_order.py flow/ope_top/pin_order.txt
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-part:
+	rm -rf $(PART)
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,224 @@
+# MUX-D SCAN BY DATABASE EDITS
+# The kit's scan flops (SDFH*) have QN only, so every chain inverts at each
+# stage. None has an asynchronous reset, so flops with one are never swapped.
+
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQN(x[123])_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+    return SDFH${size}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc scan_enable_net {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm == "NULL"} {
+    error "scan: no port $port"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_swap {enable_port exclude_patterns} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [scan_enable_net $block $enable_port]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set twin [scan_twin $master_name]
+    if {$twin == ""} {
+      continue
+    }
+    set name [$inst getName]
+    set excluded 0
+    foreach pattern $exclude_patterns {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      incr kept
+      continue
+    }
+    set new [odb::dbInst_create $block [$db findMaster $twin] "${name}__scan"]
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net != "NULL"} {
+        [$new findITerm $pin] connect $net
+      }
+    }
+    [$new findITerm SE] connect $enable
+    odb::dbInst_destroy $inst
+    $new rename $name
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, $kept excluded"
+  return $swapped
+}
+
+# The clock domain is the port that a flop's clock pin traces back to,
+# through buffers, inverters and clock gates.
+proc scan_clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next == "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next == "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc scan_is_first_stage {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Chains of one domain are cut into vertical strips of equal count. Each
+# chain runs north on the west half of its strip and back south on the east
+# half, so that both its ends lie near the south edge.
+proc scan_order {flops count} {
+  set sorted [lsort -real -index 1 $flops]
+  set total [llength $sorted]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {($chain * $total) / $count}]
+    set last [expr {(($chain + 1) * $total) / $count - 1}]
+    set strip [lrange $sorted $first $last]
+    set half [expr {[llength $strip] / 2}]
+    set west [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set east [lsort -real -decreasing -index 2 [lrange $strip $half end]]
+    lappend chains [concat $west $east]
+  }
+  return $chains
+}
+
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The scan output ports are tied low in the RTL. Their tie cells are removed
+# and the port is moved onto the last flop's output net.
+proc scan_drive_output {block port_name qn_net} {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm == "NULL"} {
+    error "scan: no port $port_name"
+  }
+  set old [$bterm getNet]
+  if {$old != "NULL"} {
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $qn_net
+}
+
+proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
+  set block [ord::get_db_block]
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set domain [scan_clock_port [$inst findITerm CLK]]
+    if {$domain == ""} {
+      error "scan: no clock port found for [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $domain [list $inst $x $y]
+  }
+  foreach domain [dict keys $domains] {
+    if {![dict exists $chain_ports $domain]} {
+      error "scan: flops on $domain but no chain is assigned to it"
+    }
+  }
+  set out [open $report w]
+  puts $out "chain domain length first last"
+  dict for {domain ports} $chain_ports {
+    if {![dict exists $domains $domain]} {
+      error "scan: chains assigned to $domain, which clocks no scan flop"
+    }
+    set chains [scan_order [dict get $domains $domain] [llength $ports]]
+    foreach port $ports chain $chains {
+      set names {}
+      foreach flop $chain {
+        lappend names [[lindex $flop 0] getName]
+      }
+      # Never end a chain on a synchronizer's first stage
+      set end [expr {[llength $chain] - 1}]
+      if {[scan_is_first_stage [lindex $names end] $first_stage_patterns]} {
+        for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
+          if {![scan_is_first_stage [lindex $names $i] $first_stage_patterns]} {
+            set item [lindex $chain $i]
+            set chain [lreplace $chain $i $i [lindex $chain end]]
+            lset chain end $item
+            break
+          }
+        }
+      }
+      set previous [scan_port_net $block "${in_bus}\[$port\]"]
+      foreach flop $chain {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous == "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]__qn"]
+          $qn connect $previous
+        }
+      }
+      scan_drive_output $block "${out_bus}\[$port\]" $previous
+      set first [[lindex $chain 0 0] getName]
+      set last [[lindex $chain end 0] getName]
+      puts $out "$port $domain [llength $chain] $first $last"
+    }
+  }
+  close $out
+}

@@ -1,0 +1,18 @@
+set top_module ope_part
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_hor_layer M4
+set pin_ver_layers {M3 M5}
+set macro_halo {1.08 0.54}
+set tap_distance 25
+set place_density 0.65
+set max_fanout 24
+
+set scan_enable_port scan_en
+set scan_in_bus scan_in
+set scan_out_bus scan_out
+set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
+set scan_exclude {}
+set scan_first_stage {*stage1_q*}
+set pin_exclude {left:* right:* top:*}
+set repin_after_placement 1

@@ -1,0 +1,150 @@
+source $flow_dir/ope_top/outline.tcl
+
+set block_db [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master == "NULL"} {
+    error "floorplan: no LEF for $name"
+  }
+  return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
+}
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# OUTLINE FROM THE PARTITION ROW
+lassign [master_size ope_part] part_width part_height
+lassign [master_size fakeram_256x128] sram_width sram_height
+
+set core_width [snap [expr {4 * $part_width + 3 * $outline_channel}] [expr {8 * $site_width}]]
+set core_height [snap [expr {$part_height + $outline_spine + $outline_feeder_band + $sram_height \
+  + $outline_fifo_band}] $row_height]
+set margin $outline_margin
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline: core %.2f x %.2f um, partitions %.2f x %.2f um" $core_width $core_height $part_width $part_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core_left $margin
+set core_top [expr {$margin + $core_height}]
+
+# PARTITION ROW
+# Macros are snapped to a 0.144 um grid by place_macro, so the pitch is rounded
+# down to it to keep every channel within its width.
+set macro_grid 0.144
+set part_pitch [expr {floor(($part_width + $outline_channel) / $macro_grid) * $macro_grid}]
+set part_left [snap $core_left $macro_grid]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "ope_part"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {u_part(\d+)$} $name -> index]} {
+    error "floorplan: partition index not found in $name"
+  }
+  set x [expr {$part_left + $index * $part_pitch}]
+  set y [expr {$core_top - $part_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+}
+
+# STAGING SRAMS
+# Each pair holds one stripe of both halves, mirrored so that their pins
+# share the channel between them.
+set pair_width [expr {2 * $sram_width + $outline_sram_channel}]
+set group_width [expr {4 * $pair_width + 3 * $outline_sram_back_gap}]
+set group_left [expr {$core_left + ($core_width - $group_width) / 2}]
+set sram_y [expr {$margin + [snap $outline_fifo_band $row_height]}]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {gen_half\\?\[(\d+)\\?\]\.gen_sram\\?\[(\d+)\\?\]} $name -> half stripe]} {
+    error "floorplan: half and stripe not found in $name"
+  }
+  set x [expr {$group_left + $stripe * ($pair_width + $outline_sram_back_gap)}]
+  if {$half == 0} {
+    set orient MY
+  } else {
+    set x [expr {$x + $sram_width + $outline_sram_channel}]
+    set orient R0
+  }
+  set x [expr {floor($x / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient
+}
+
+# PINS FROM THE PIN-ORDER FILE
+set pins {}
+set order [open $flow_dir/ope_top/pin_order.txt]
+foreach line [split [read $order] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend pins $line
+  }
+}
+close $order
+if {[llength $pins] != [llength [$block_db getBTerms]]} {
+  error "floorplan: pin order has [llength $pins] pins, the netlist [llength [$block_db getBTerms]] ports"
+}
+set track 0.048
+set span [expr {$die_width - 2 * $pin_edge_keepout}]
+set pitch [expr {floor($span / ([llength $pins] - 1) / $track) * $track}]
+set first [expr {0.012 + [snap [expr {($die_width - $pitch * ([llength $pins] - 1)) / 2}] $track]}]
+set x $first
+foreach pin $pins {
+  place_pin -pin_name $pin -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+
+# TAPS
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# POWER GRID
+# M8 and M9 carry the grid alone, as a dense mesh under the bumps. Via arrays
+# between M6 and M7 and between M8 and M9 get a wider cut pitch, because the
+# default arrays break the kit's via spacing rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 4.352 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 6.4 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name staging -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -halo [concat $macro_halo $macro_halo]
+add_pdn_connect -grid staging -layers {M4 M5}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ope_part -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+pdngen
+
+# SCAN SWAP
+scan_swap $scan_enable_port $scan_exclude
+
+# TIE CELLS
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L

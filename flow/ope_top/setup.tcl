@@ -1,0 +1,17 @@
+set top_module ope_top
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M5
+set pin_edge_keepout 4.0
+set macro_halo {1.08 0.54}
+set tap_distance 25
+set place_density 0.60
+set max_fanout 24
+set repin_after_placement 0
+
+set scan_enable_port scan_en
+set scan_in_bus scan_in
+set scan_out_bus scan_out
+set scan_chains {clk_core {32 33 34 35 36 37} clk_fab {38 39}}
+set scan_exclude {}
+set scan_first_stage {*stage1_q*}

@@ -1,0 +1,43 @@
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/$block/setup.tcl
+
+load_stage floorplan
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_max_fanout $max_fanout [current_design]
+file mkdir $build_dir/reports
+
+# FIRST PLACEMENT
+global_placement -skip_io -density $place_density
+
+# SCAN STITCH
+scan_stitch $scan_chains $scan_in_bus $scan_out_bus $scan_first_stage $build_dir/reports/scan_chains.txt
+
+# PINS
+if {$repin_after_placement} {
+  set exclude_args {}
+  foreach side $pin_exclude {
+    lappend exclude_args -exclude $side
+  }
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layers {*}$exclude_args
+}
+
+# PORT BUFFERS AND DESIGN REPAIR
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage place
+report_stage place

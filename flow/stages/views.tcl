@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/lib/setup.tcl
+source $flow_dir/$block/setup.tcl
+
+# Input drivers are left out of the views, because the timing model would
+# count the driving cell into every arc. The SDC's own lines are made inert.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+
+load_stage $::env(VIEW_STAGE)
+read_constraints
+estimate_parasitics -placement
+
+write_timing_model -corner $main_corner -library_name ${top_module}_$main_corner \
+  $build_dir/views/${top_module}_$main_corner.lib
+if {$::env(WRITE_ABSTRACT) == 1} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$top_module.lef
+}

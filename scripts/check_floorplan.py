@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+"""Hold a placed block and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import bisect
+import pathlib
+import re
+import sys
+from collections import defaultdict
+
+TARGETS = {
+    "ope_part": {"signal_layers": "M2-M6", "max_util": 0.57, "chains": 8, "min_chain_port": 0},
+    "ope_top": {"signal_layers": "M2-M7", "max_util": None, "chains": 8, "min_chain_port": 32},
+}
+MAX_SLVT_SHARE = 0.28
+TAP_REACH_UM = 30.0
+MACRO_ORIENTS = {"N", "FN"}
+SOUTH_EDGE_UM = 1.0
+MAX_CHANNEL_UM = 12.0
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+
+class Misses:
+    def __init__(self):
+        self.items = []
+
+    def check(self, name, passed, detail):
+        self.items.append((name, passed, detail))
+
+    def report(self):
+        for name, passed, detail in self.items:
+            print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
+        return all(passed for _, passed, _ in self.items)
+
+
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        for line in pathlib.Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"class": "", "size": (0.0, 0.0)}
+            elif name and words[0] == "CLASS" and not macros[name]["class"]:
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS) \d+ ;(.*?)^END \1", text, re.S | re.M):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def read_def(path):
+    text = pathlib.Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        site, x, y, count, _, step, _ = match.groups()
+        rows.append((float(x) / units, float(y) / units, int(count) * float(step) / units))
+    parts = sections(text)
+    components = {}
+    for record in parts["COMPONENTS"].split(";"):
+        words = record.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        item = {"master": words[2], "status": "UNPLACED", "x": 0.0, "y": 0.0, "orient": "N"}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                item["status"] = word
+                item["x"] = float(words[index + 2]) / units
+                item["y"] = float(words[index + 3]) / units
+                item["orient"] = words[index + 5]
+        components[words[1]] = item
+    pins = {}
+    for record in parts["PINS"].split(";"):
+        words = record.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        item = {"layer": None, "x": None, "y": None}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                item["layer"] = words[index + 1]
+            if word in ("PLACED", "FIXED"):
+                item["x"] = float(words[index + 2]) / units
+                item["y"] = float(words[index + 3]) / units
+        pins[words[1]] = item
+    nets = {}
+    for record in parts["NETS"].split(";"):
+        words = record.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        members = re.findall(r"\( (\S+) (\S+) \)", record.split("+")[0])
+        nets[words[1]] = members
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
+
+
+def read_settings(path):
+    settings = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.match(r"set (\w+) (.*)$", line.strip())
+        if match:
+            value = match.group(2).strip()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1].strip()
+            settings[match.group(1)] = value
+    return settings
+
+
+def tcl_dict(text):
+    words = re.findall(r"\{[^{}]*\}|\S+", text)
+    return {words[i]: [int(v) for v in words[i + 1].strip("{}").split()] for i in range(0, len(words), 2)}
+
+
+def area(size):
+    return size[0] * size[1]
+
+
+def boxes_overlap(a, b, tolerance=1e-3):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
+
+
+def footprint(item, size):
+    width, height = size
+    if item["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (item["x"], item["y"], item["x"] + width, item["y"] + height)
+
+
+class Netlist:
+    def __init__(self, design):
+        self.pin_net = {}
+        self.net_pins = design["nets"]
+        for net, members in self.net_pins.items():
+            for inst, pin in members:
+                self.pin_net[(inst, pin)] = net
+        self.components = design["components"]
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.net_pins.get(net, []) if inst != "PIN" and pin not in ("Y", "QN", "GCLK", "H", "L")]
+
+    def driver(self, net):
+        for inst, pin in self.net_pins.get(net, []):
+            if inst == "PIN" or pin in ("Y", "QN", "GCLK", "H", "L"):
+                return inst, pin
+        return None
+
+    def is_buffer(self, inst):
+        master = self.components.get(inst, {}).get("master", "")
+        return master.startswith(("BUF", "HB", "INV"))
+
+    def clock_port(self, inst):
+        net = self.pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            driver = self.driver(net) if net else None
+            if driver is None:
+                return None
+            source, pin = driver
+            if source == "PIN":
+                return pin
+            master = self.components[source]["master"]
+            if master.startswith("ICG"):
+                net = self.pin_net.get((source, "CLK"))
+            else:
+                net = self.pin_net.get((source, "A"))
+        return None
+
+    def scan_successor(self, net, visited, out_bus):
+        """Follow a net through buffers and inverters to the next SI pin or scan output."""
+        found = []
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in self.net_pins.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith(out_bus + "["):
+                        found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((inst, pin))
+                elif pin == "A" and self.is_buffer(inst):
+                    out = self.pin_net.get((inst, "Y"))
+                    if out:
+                        pending.append(out)
+        return found
+
+
+def check_chains(misses, design, settings, block, macros):
+    netlist = Netlist(design)
+    chains = tcl_dict(settings["scan_chains"])
+    first_stage = settings["scan_first_stage"].split()
+    in_bus, out_bus = settings["scan_in_bus"], settings["scan_out_bus"]
+    scan_flops = {name for name, item in design["components"].items() if item["master"].startswith("SDFH")}
+    target = TARGETS[block]
+    ports = sorted(port for domain in chains.values() for port in domain)
+    misses.check("chain count", len(ports) == target["chains"] and min(ports) >= target["min_chain_port"],
+                 f"{len(ports)} chains on ports {ports[0]}..{ports[-1]}")
+    seen = set()
+    lengths = []
+    problems = []
+    spread = []
+    for domain, indexes in chains.items():
+        domain_lengths = []
+        for index in indexes:
+            start = f"{in_bus}[{index}]"
+            net = netlist.pin_net.get(("PIN", start))
+            if net is None:
+                problems.append(f"{start} has no net")
+                continue
+            visited = set()
+            members = []
+            while True:
+                successors = [s for s in netlist.scan_successor(net, visited, out_bus) if s != ("PIN", start)]
+                if len(successors) != 1:
+                    problems.append(f"chain {index} forks or breaks after {members[-1] if members else start}")
+                    break
+                inst, pin = successors[0]
+                if inst == "PIN":
+                    if pin != f"{out_bus}[{index}]":
+                        problems.append(f"chain {index} ends on port {pin}")
+                    break
+                if inst in seen:
+                    problems.append(f"{inst} is in two chains")
+                    break
+                seen.add(inst)
+                members.append(inst)
+                clock = netlist.clock_port(inst)
+                if clock != domain:
+                    problems.append(f"chain {index} ({domain}) holds {inst} on {clock}")
+                net = netlist.pin_net.get((inst, "QN"))
+            lengths.append(len(members))
+            domain_lengths.append(len(members))
+            if members and any(re.fullmatch(p.replace("*", ".*"), members[-1]) for p in first_stage):
+                problems.append(f"chain {index} ends on synchronizer stage {members[-1]}")
+        if domain_lengths and max(domain_lengths) > 1.1 * min(domain_lengths) + 1:
+            spread.append(f"{domain} {min(domain_lengths)}..{max(domain_lengths)}")
+    misses.check("chains traced", not problems, "; ".join(problems[:4]) or f"lengths {min(lengths)}..{max(lengths)}")
+    misses.check("every scan flop chained", seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops")
+    misses.check("chain balance", bool(lengths) and not spread, ", ".join(spread) or "within 10% in each domain")
+
+    enable_port = settings["scan_enable_port"]
+    net = netlist.pin_net.get(("PIN", enable_port))
+    max_fanout = int(settings["max_fanout"])
+    reached, worst, bad = 0, 0, []
+    pending = [net] if net else []
+    while pending:
+        current = pending.pop()
+        loads = netlist.loads(current)
+        worst = max(worst, len(loads))
+        for inst, pin in loads:
+            if pin == "SE":
+                reached += 1
+            elif pin == "A" and netlist.is_buffer(inst):
+                pending.append(netlist.pin_net.get((inst, "Y")))
+            elif pin == enable_port and macros[design["components"][inst]["master"]]["class"].startswith("BLOCK"):
+                continue
+            else:
+                bad.append(f"{inst}/{pin}")
+    se_pins = sum(1 for name, item in design["components"].items()
+                  if item["master"].startswith(("SDFH", "ICG")))
+    misses.check("scan enable tree", reached == se_pins and worst <= max_fanout and not bad,
+                 f"{reached} of {se_pins} SE pins, largest fanout {worst} (limit {max_fanout})"
+                 + (f", also drives {bad[0]}" if bad else ""))
+
+
+def check_taps(misses, design, macros):
+    taps = defaultdict(list)
+    for item in design["components"].values():
+        if macros.get(item["master"], {}).get("class") == "CORE WELLTAP":
+            taps[round(item["y"], 3)].append(item["x"])
+    for xs in taps.values():
+        xs.sort()
+    far = 0
+    total = 0
+    for item in design["components"].values():
+        kind = macros.get(item["master"], {}).get("class", "")
+        if not kind.startswith("CORE") or kind == "CORE WELLTAP":
+            continue
+        total += 1
+        row = taps.get(round(item["y"], 3), [])
+        if not row:
+            far += 1
+            continue
+        position = bisect.bisect_left(row, item["x"])
+        nearest = min(abs(row[i] - item["x"]) for i in (position - 1, position) if 0 <= i < len(row))
+        if nearest > TAP_REACH_UM:
+            far += 1
+    misses.check("tap reach", far == 0, f"{far} of {total} cells beyond {TAP_REACH_UM} um of a tap in their row")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--block", required=True, choices=sorted(TARGETS))
+    parser.add_argument("--build", required=True, type=pathlib.Path)
+    parser.add_argument("--stage", default="place")
+    parser.add_argument("--flow", default="flow", type=pathlib.Path)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    args = parser.parse_args()
+
+    target = TARGETS[args.block]
+    macros = read_lefs(args.lefs)
+    design = read_def(args.build / f"{args.stage}.def")
+    settings = read_settings(args.flow / args.block / "setup.tcl")
+    misses = Misses()
+
+    components = design["components"]
+    unknown = sorted({item["master"] for item in components.values() if item["master"] not in macros})
+    misses.check("masters known", not unknown, ", ".join(unknown[:5]) or f"{len(components)} instances")
+    if unknown:
+        return 0 if misses.report() else 1
+
+    unplaced = [name for name, item in components.items() if item["status"] == "UNPLACED"]
+    misses.check("all placed", not unplaced, f"{len(unplaced)} unplaced" + (f", such as {unplaced[0]}" if unplaced else ""))
+
+    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[0] + r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    blocks = {name: item for name, item in components.items() if macros[item["master"]]["class"].startswith("BLOCK")}
+    cells = {name: item for name, item in components.items() if macros[item["master"]]["class"].startswith("CORE")}
+    used = sum(area(macros[item["master"]]["size"]) for item in components.values()
+               if not macros[item["master"]]["class"].startswith(("CORE SPACER",)))
+    utilization = used / core_area
+    limit = target["max_util"]
+    misses.check("utilization", limit is None or utilization <= limit,
+                 f"{100 * utilization:.1f}% of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core"
+                 + (f" (limit {100 * limit:.0f}%)" if limit else ""))
+
+    logic = [item for item in cells.values() if macros[item["master"]]["class"] == "CORE"]
+    slvt = sum(1 for item in logic if item["master"].endswith("_SL"))
+    share = slvt / len(logic) if logic else 0.0
+    misses.check("SLVT share", share <= MAX_SLVT_SHARE, f"{100 * share:.1f}% of {len(logic)} cells (limit {100 * MAX_SLVT_SHARE:.0f}%)")
+
+    bad_orient = [f"{name} {item['orient']}" for name, item in blocks.items() if item["orient"] not in MACRO_ORIENTS]
+    misses.check("macro orientation", not bad_orient, ", ".join(bad_orient[:3]) or f"{len(blocks)} macros in R0 or MY")
+
+    halo_x, halo_y = (float(v) for v in settings["macro_halo"].split())
+    outside, overlaps, intruders = [], [], []
+    block_boxes = {name: footprint(item, macros[item["master"]]["size"]) for name, item in blocks.items()}
+    names = sorted(block_boxes)
+    for index, name in enumerate(names):
+        box = block_boxes[name]
+        if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 or box[3] > core[3] + 1e-3:
+            outside.append(name)
+        for other in names[index + 1:]:
+            if boxes_overlap(box, block_boxes[other]):
+                overlaps.append(f"{name}/{other}")
+    keepouts = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in block_boxes.values()]
+    for name, item in cells.items():
+        box = footprint(item, macros[item["master"]]["size"])
+        if any(boxes_overlap(box, keepout) for keepout in keepouts):
+            intruders.append(name)
+    misses.check("macros inside core", not outside, ", ".join(outside[:3]) or "all inside")
+    misses.check("macro overlaps", not overlaps, ", ".join(overlaps[:3]) or "none")
+    misses.check("keep-outs", not intruders,
+                 f"{len(intruders)} cells within {halo_x} x {halo_y} um of a macro" + (f", such as {intruders[0]}" if intruders else ""))
+
+    partitions = sorted((item["x"], name) for name, item in blocks.items() if item["master"] == "ope_part")
+    if partitions:
+        order = [name for _, name in partitions]
+        boxes = [block_boxes[name] for name in order]
+        gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+        row = len({round(box[1], 3) for box in boxes}) == 1
+        misses.check("partition row", order == [f"u_part{i}" for i in range(4)] and row and max(gaps) <= MAX_CHANNEL_UM,
+                     f"{' '.join(order)} west to east, channels {min(gaps):.2f}..{max(gaps):.2f} um")
+
+    die = design["die"]
+    pins = design["pins"]
+    signal_pins = {name: pin for name, pin in pins.items() if name not in ("VDD", "VSS")}
+    off_south = [name for name, pin in signal_pins.items() if pin["y"] is None or pin["y"] - die[1] > SOUTH_EDGE_UM]
+    misses.check("pins on south edge", not off_south, ", ".join(off_south[:3]) or f"{len(signal_pins)} pins")
+
+    layers = settings["signal_layers"]
+    misses.check("routing layers", layers == target["signal_layers"], f"signal layers {layers}, specification {target['signal_layers']}")
+    top_layer = layers.split("-")[1]
+    high = [name for name, pin in signal_pins.items()
+            if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(top_layer)]
+    misses.check("pin layers", not high, ", ".join(high[:3]) or f"none above {top_layer}")
+
+    order_file = args.flow / args.block / "pin_order.txt"
+    if order_file.is_file():
+        order = [line.strip() for line in order_file.read_text().splitlines() if line.strip() and not line.startswith("#")]
+        xs = [signal_pins[name]["x"] if name in signal_pins else None for name in order]
+        in_order = None not in xs and all(a < b for a, b in zip(xs, xs[1:]))
+        misses.check("pin order", in_order and len(order) == len(signal_pins),
+                     f"{len(order)} pins in the file, {len(signal_pins)} in the layout")
+
+    check_taps(misses, design, macros)
+    check_chains(misses, design, settings, args.block, macros)
+    return 0 if misses.report() else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
