@@ -1,0 +1,274 @@
+// Packet decoder: tile and step rules, the load stream and tile descriptors.
+module ope_decoder
+  import ope_pkg::*;
+  import ope_top_pkg::*;
+(
+  input  logic                   clk_core,
+  input  logic                   rst_n,             // core reset, synchronous
+
+  // INPUT BEATS
+  input  logic                   beat_valid,
+  input  logic                   beat_last,
+  input  logic [STREAM_BITS-1:0] beat_data,
+  output logic                   beat_take,
+
+  // LOAD STREAM
+  output logic                   load_valid,
+  input  logic                   load_ready,
+  output logic [2:0]             load_op,
+  output logic                   load_first,
+  output logic                   load_last,
+  output logic                   load_abort,
+  output logic [STREAM_BITS-1:0] load_data,
+
+  // TILE DESCRIPTORS
+  output logic                   tile_valid,
+  input  logic                   tile_take,
+  output logic [15:0]            tile_id,
+  output logic [15:0]            tile_steps,
+  output logic                   tile_negate,
+  output logic                   tile_relu
+);
+
+  localparam int SLICES = 8;  // bitmap popcount in slices of 16 bits
+
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [4:0] total;
+    total = '0;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      total = total + 5'(bits[bit_index]);
+    end
+    return total;
+  endfunction
+
+  // STAGE A: FIFO HEAD AND SLICE COUNTS
+  logic                   a_valid_q;
+  logic                   a_last_q;
+  logic [STREAM_BITS-1:0] a_data_q;
+  logic                   a_advance;
+  logic [SLICES-1:0][4:0] a_counts;
+
+  assign beat_take = rst_n && beat_valid && (!a_valid_q || a_advance);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      a_valid_q <= 1'b0;
+    end else if (!a_valid_q || a_advance) begin
+      a_valid_q <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (beat_take) begin
+      a_last_q <= beat_last;
+      a_data_q <= beat_data;
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    assign a_counts[slice] = count_ones(a_data_q[128 + 16 * slice +: 16]);
+  end
+
+  // STAGE B: PACKET RULES
+  logic                   b_valid_q;
+  logic                   b_last_q;
+  logic [STREAM_BITS-1:0] b_data_q;
+  logic [SLICES-1:0][4:0] b_counts_q;
+  logic                   b_advance;
+
+  assign a_advance = a_valid_q && (!b_valid_q || b_advance);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      b_valid_q <= 1'b0;
+    end else if (!b_valid_q || b_advance) begin
+      b_valid_q <= a_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (a_advance) begin
+      b_last_q   <= a_last_q;
+      b_data_q   <= a_data_q;
+      b_counts_q <= a_counts;
+    end
+  end
+
+  // Header fields
+  logic [3:0] header_type;
+  logic       bitmap_empty;
+  logic [7:0] bitmap_ones;
+  logic       is_config;
+  logic       is_act;
+  logic       is_wgt;
+  logic       is_end;
+
+  assign header_type = b_data_q[3:0];
+  assign bitmap_empty = b_data_q[255:128] == '0;
+  assign is_config = header_type == TYPE_CONFIG;
+  assign is_act = header_type == TYPE_ACT;
+  assign is_wgt = header_type == TYPE_WGT;
+  assign is_end = header_type == TYPE_END;
+
+  always_comb begin
+    bitmap_ones = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bitmap_ones = bitmap_ones + 8'(b_counts_q[slice]);
+    end
+  end
+
+  // Packet state
+  logic       in_tile_q;
+  logic       act_pending_q;
+  logic       at_header_q;
+  logic       forwarding_q;       // beats of a taken packet follow
+  logic [2:0] packet_op_q;
+  logic [7:0] remaining_q;        // values still to come in the packet
+  logic [15:0] tile_id_q;
+  logic [15:0] steps_q;
+  logic       negate_q;
+  logic       relu_q;
+
+  // A header is taken when the tile state wants it and its in_last is where
+  // the type and bitmap put it. Every other header is dropped with the rest
+  // of its packet.
+  logic header_wanted;
+  logic header_length_ok;
+  logic header_taken;
+  logic operand_packet;
+
+  assign operand_packet = is_act || is_wgt;
+  assign header_wanted = (is_config && !in_tile_q)
+                      || (is_end && in_tile_q)
+                      || (is_act && in_tile_q && !act_pending_q)
+                      || (is_wgt && in_tile_q && act_pending_q);
+  assign header_length_ok = operand_packet ? b_last_q == bitmap_empty : b_last_q;
+  assign header_taken = header_wanted && header_length_ok;
+
+  // A data beat is the expected last one when at most 32 values remain.
+  logic expected_last;
+  logic packet_done;
+  logic packet_good;
+
+  assign expected_last = remaining_q <= 8'd32;
+  assign packet_done = b_last_q || expected_last;
+  assign packet_good = b_last_q && expected_last;
+
+  // Load stream
+  logic descriptor_space;
+  logic sending;
+  logic end_stall;
+
+  assign sending = b_valid_q && (at_header_q ? header_taken : forwarding_q);
+  assign end_stall = at_header_q && is_end && !descriptor_space;
+  assign load_valid = sending && !end_stall;
+  assign b_advance = b_valid_q && !(sending && (end_stall || !load_ready));
+
+  assign load_op = at_header_q ? b_data_q[2:0] : packet_op_q;
+  assign load_first = at_header_q;
+  assign load_last = at_header_q ? b_last_q : packet_done;
+  assign load_abort = !at_header_q && (b_last_q != expected_last);
+  assign load_data = b_data_q;
+
+  // Step commit
+  logic act_commit;
+  logic step_commit;
+  logic config_commit;
+  logic end_commit;
+
+  assign config_commit = b_advance && at_header_q && header_taken && is_config;
+  assign end_commit = b_advance && at_header_q && header_taken && is_end;
+  assign act_commit = b_advance && (at_header_q ? header_taken && is_act && b_last_q
+                                                : forwarding_q && packet_good && packet_op_q == TYPE_ACT[2:0]);
+  assign step_commit = b_advance && (at_header_q ? header_taken && is_wgt && b_last_q
+                                                 : forwarding_q && packet_good && packet_op_q == TYPE_WGT[2:0]);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      in_tile_q     <= 1'b0;
+      act_pending_q <= 1'b0;
+      at_header_q   <= 1'b1;
+      forwarding_q  <= 1'b0;
+      packet_op_q   <= '0;
+      remaining_q   <= '0;
+      tile_id_q     <= '0;
+      steps_q       <= '0;
+      negate_q      <= 1'b0;
+      relu_q        <= 1'b0;
+    end else if (b_advance) begin
+      if (at_header_q) begin
+        at_header_q  <= b_last_q;
+        forwarding_q <= header_taken && !b_last_q;
+        packet_op_q  <= b_data_q[2:0];
+        remaining_q  <= bitmap_ones;
+      end else if (forwarding_q) begin
+        at_header_q  <= b_last_q;
+        forwarding_q <= !packet_done;
+        remaining_q  <= remaining_q - 8'd32;
+      end else begin
+        at_header_q  <= b_last_q;
+      end
+
+      if (config_commit) begin
+        in_tile_q <= 1'b1;
+        tile_id_q <= b_data_q[31:16];
+        negate_q  <= b_data_q[32];
+        relu_q    <= b_data_q[33];
+        steps_q   <= '0;
+      end
+
+      if (end_commit) begin
+        in_tile_q     <= 1'b0;
+        act_pending_q <= 1'b0;
+      end
+
+      if (act_commit) begin
+        act_pending_q <= 1'b1;
+      end
+
+      if (step_commit) begin
+        act_pending_q <= 1'b0;
+        steps_q       <= steps_q + 16'd1;
+      end
+    end
+  end
+
+  // TILE DESCRIPTORS
+  localparam int DESCRIPTORS = 1 << DESCRIPTOR_ADDRESS_BITS;
+
+  logic [DESCRIPTORS-1:0][33:0]     descriptors_q;
+  logic [DESCRIPTOR_ADDRESS_BITS:0] descriptor_write_q;
+  logic [DESCRIPTOR_ADDRESS_BITS:0] descriptor_read_q;
+
+  assign descriptor_space = descriptor_write_q != (descriptor_read_q ^ (1 << DESCRIPTOR_ADDRESS_BITS));
+  assign tile_valid = descriptor_write_q != descriptor_read_q;
+  assign {tile_relu, tile_negate, tile_steps, tile_id} = descriptors_q[descriptor_read_q[DESCRIPTOR_ADDRESS_BITS-1:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      descriptor_write_q <= '0;
+      descriptor_read_q  <= '0;
+    end else begin
+      if (end_commit) begin
+        descriptor_write_q <= descriptor_write_q + 1'b1;
+      end
+      if (tile_take) begin
+        descriptor_read_q <= descriptor_read_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (end_commit) begin
+      descriptors_q[descriptor_write_q[DESCRIPTOR_ADDRESS_BITS-1:0]] <= {relu_q, negate_q, steps_q, tile_id_q};
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!tile_take || tile_valid);
+    end
+  end
+
+endmodule
