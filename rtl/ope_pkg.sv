@@ -2,7 +2,7 @@
 package ope_pkg;
 
   // SIZE
-  localparam int WEIGHT_LANES = 4;
+  localparam int WEIGHT_LANES = 2;
   localparam int PARTITIONS = 4;
   localparam int PART_ROWS = 32;
   localparam int TILE_COLUMNS = 32 * WEIGHT_LANES;
