@@ -320,8 +320,9 @@ Links
   entry a beat, ``wgt_last`` on the last). A step sent to a partition has at
   least one activation and one weight. Steps without a product for the
   partition are not sent.
-* The end of a tile is one activation beat with ``act_end`` high and
-  ``act_enable`` zero. It is sent for every tile, also for a tile that had no
+* The end of a tile is one activation beat with ``act_end`` high,
+  ``act_enable`` zero and ``act_last`` low. Entries that are not enabled carry
+  zero rows, columns and values. It is sent for every tile, also for a tile that had no
   step for the partition.
 * ``cfg_valid`` is sent before the first beat of the tile that it configures,
   and after the ``act_end`` of the tile before.
@@ -342,6 +343,6 @@ Links
   about 130 cycles, and then raises ``sts_ready``. It returns no credit and
   takes no beat before that.
 * ``sts_busy`` is 1 whenever any buffer, queue or pipeline of the partition
-  holds work, a configuration is pending, the drain is running, a result beat is
-  offered or a credit output is 1. The partition's outputs do not change while
+  holds work, a configuration is pending, the drain or the clear after reset is
+  running, a result beat is offered or a credit output is 1. The partition's outputs do not change while
   ``sts_busy`` is 0 and no beat arrives, so the top may stop its clock then.

@@ -91,9 +91,11 @@ Operand staging
 Distribution
   Four feeders, one per partition, each with its own read pointers into the
   sealed half. They share the four SRAM read ports by round robin. Each feeder
-  has a prefix-sum unit on its 32-bit slice of the activation bitmap and one on
-  the 128-bit weight bitmap, two stages each, which turn bitmaps into
-  (coordinate, value) entries. A step with no product for the partition is
+  has one two-stage count unit, used in turn by the step's activation slice
+  (its 32 bits of the bitmap) and its weight bitmap. It keeps the popcount at
+  the end of every 8-bit chunk, and a two-level select (chunk, then bit) turns
+  the rank of each entry into its coordinate when a beat is formed, so no
+  register holds the rank of every bitmap bit. A step with no product for the partition is
   skipped, so a partition's step numbers count only steps with work. A feeder
   sends ``cfg_*`` before the first step of a half that starts a tile and
   ``act_end`` after the last step of a half that ends one.
@@ -105,9 +107,12 @@ Spine
 Root clock gates
   One ``ope_clock_gate`` a partition, placed at the partition's clock pin. Its
   enable is computed one cycle ahead and registered beside the gate. It is high
-  while the core reset is asserted at any spine stage, while the feeder will
-  send in the next cycle, for 8 cycles after the last beat sent (the round trip
-  of the spine), and while the partition's ``sts_busy`` is high.
+  while the core reset is asserted at any spine stage, until the partition's
+  ``sts_ready`` has been seen, while the feeder will send in the next cycle, for
+  8 cycles after the last beat sent (the round trip of the spine), while any
+  credit is outstanding and while the partition's ``sts_busy`` is high. A
+  credit pulse under a stopped clock would be counted again in every cycle, so
+  the clock runs until every credit is back.
 
 Result drain
   Takes the tile descriptors in END order. The header is sent once all four
@@ -210,8 +215,13 @@ asynchronous reset.
 * The fabric side sees a lone core reset through a two-flop synchronizer on
   ``rst_core_n``. It then lowers ``in_ready`` on its next edge, waits until the
   offered result beat is taken, sends the closing beat if a result packet is
-  open, and clears its FIFO pointers.
-* The fabric side then raises a hold request to the core. The core, which is in
+  open, and clears its FIFO pointers. The core clears its own pointers only
+  while it sees the hold request, never by its reset alone, because the fabric
+  side would otherwise see the output FIFO's write pointer jump and read stale
+  entries.
+* The fabric side raises a hold request to the core as soon as it sees the
+  core reset, which takes about 5 ns, within the minimum reset length of 8 ns,
+  so the core cannot leave reset before the request holds it. The core, which is in
   reset, clears its own FIFO pointers while it sees the request and returns it
   as an acknowledge. The fabric side waits for the acknowledge and for
   ``rst_core_n`` to be high, and drops the request. Only then is the core's
@@ -273,8 +283,12 @@ Signal            Width  Meaning
 CONFIG and END are single beats, with the configuration fields in
 ``load_data`` as in the packet header. Only ACT and WGT packets that the
 decoder takes are sent, and a step is committed in the staging only by the
-last beat of its WGT packet. Rows of a step that is not committed (an aborted
-packet, or an ACT that an END leaves pending) are given back.
+last beat of its WGT packet. A packet that ends early carries ``load_abort``
+on its ``in_last`` beat. A packet that runs long carries it on the beat where
+``in_last`` was due, and its remaining beats are dropped by the decoder. The
+rows of an aborted packet are given back. An aborted WGT leaves its ACT
+pending, and the rows of an ACT that an END leaves pending are given back
+too.
 
 Arbitration choice
 ------------------

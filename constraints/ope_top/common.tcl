@@ -20,9 +20,12 @@ set_clock_uncertainty -setup $fabric_setup_margin [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
 
 # TEST CONTROLS
-# Each mode holds the test inputs at their mode values; the flow leaves them
-# free so that shift paths get hold repair too.
-if {$ope_mode eq "func"} {
+# Each mode holds the test inputs at their mode values. The flow leaves
+# scan_en free, so that shift paths get hold repair too, and holds the static
+# scan_mode at 0, because its paths through the reset bypass exist in no mode.
+if {$ope_mode eq "flow"} {
+  set_case_analysis 0 [get_ports scan_mode]
+} elseif {$ope_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$ope_mode eq "shift"} {
