@@ -18,6 +18,7 @@ FIELD = $(PYTHON) scripts/design_files.py
 
 .PHONY: all flow synth floorplan place views check pin-order versions clean-part clean-top FORCE
 .PHONY: part-synth part-floorplan part-place part-views top-synth top-floorplan top-place
+.PHONY: part-cts top-cts ir-estimate pictures
 all: flow
 
 # LIBRARIES
@@ -176,3 +177,65 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# CLOCK TREE, IR ESTIMATE AND PICTURES
+$(PART)/cts.stamp: FORCE
+	@$(STAMP) $@ $(PART)/place.odb $(PART_SDC_ALL) $(call stage_inputs,ope_part,cts) --text "corners=$(CORNERS)"
+$(PART)/cts.odb: $(PART)/cts.stamp
+	$(part_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/cts.tcl,$(PART)/cts.log)
+
+$(TOP)/cts.stamp: FORCE
+	@$(STAMP) $@ $(TOP)/place.odb $(TOP_SDC_ALL) $(PART)/views/ope_part_ss.lib $(call stage_inputs,ope_top,cts) \
+	  --text "corners=$(CORNERS)"
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(top_env) CORNERS="$(CORNERS)" PART_VIEW=$(PART)/views/ope_part_ss.lib \
+	  $(call run_layout,flow/stages/cts.tcl,$(TOP)/cts.log)
+
+part-cts: $(PART)/cts.odb
+top-cts: top-place $(TOP)/cts.odb
+
+# The estimate runs at the slow corner, whose supply is the one that the
+# drop limits are shares of. SRAM figures are full-load milliwatts each.
+IR_STAGE ?= place
+IR_SUPPLY_V ?= 0.63
+IR_LOAD_FACTOR ?= 1.25
+IR_ACTIVITY ?= 0.2
+IR_BUMP_PITCH ?= 50
+IR_BUMP_SIZE ?= 16
+IR_SETTINGS = CORNERS=ss IR_STAGE=$(IR_STAGE) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LOAD_FACTOR=$(IR_LOAD_FACTOR) \
+  IR_ACTIVITY=$(IR_ACTIVITY) IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE)
+
+$(PART)/ir_estimate.txt: $(PART)/$(IR_STAGE).odb scripts/ir_estimate.tcl signoff/ope_part.limits.toml
+	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=signoff/ope_part.limits.toml \
+	  IR_MACRO_MW="$(PART_MACRO) 3.5" IR_PART_REPORT= \
+	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate.log)
+	@grep '^ir-estimate' $(PART)/ir_estimate.log
+
+$(TOP)/ir_estimate.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate.txt scripts/ir_estimate.tcl signoff/ope_top.limits.toml
+	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=signoff/ope_top.limits.toml \
+	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate.txt \
+	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate.log)
+	@grep '^ir-estimate' $(TOP)/ir_estimate.log
+
+ir-estimate: $(PART)/ir_estimate.txt $(TOP)/ir_estimate.txt
+	@grep '^engine' $(TOP)/ir_estimate.txt
+
+# Pictures are drawn by OpenROAD itself from the latest stage's DEF, because
+# the layout tool draws none.
+OPENROAD ?= openroad
+STAGE_ORDER := floorplan place cts
+latest_stage = $(lastword $(foreach stage,$(STAGE_ORDER),$(if $(wildcard $(1)/$(stage).def),$(stage))))
+
+# $(1) build folder, $(2) LEFs
+define draw_pictures
+	@test -n "$(call latest_stage,$(1))" || (echo "pictures: no stage DEF in $(1)"; exit 1)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(2)" PICTURE_DEF=$(1)/$(call latest_stage,$(1)).def \
+	  PICTURE_OUT=$(1)/$(call latest_stage,$(1)) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/pictures.log scripts/layout_picture.tcl \
+	  > $(1)/pictures.log.out 2>&1 || (tail -20 $(1)/pictures.log.out; exit 1)
+	@ls $(1)/$(call latest_stage,$(1))*.png
+endef
+
+pictures:
+	$(call draw_pictures,$(PART),$(PART_LEFS))
+	$(call draw_pictures,$(TOP),$(TOP_LEFS))

@@ -102,7 +102,9 @@ add_pdn_connect -grid banks -layers {M4 M5}
 pdngen
 
 # SCAN SWAP
+# The swapped flops are new instances, so their supply pins are joined again.
 scan_swap $scan_enable_port $scan_exclude
+global_connect
 
 # TIE CELLS
 # Constant pins get a tie cell each beside them, in place of the buffer trees

@@ -143,7 +143,9 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 pdngen
 
 # SCAN SWAP
+# The swapped flops are new instances, so their supply pins are joined again.
 scan_swap $scan_enable_port $scan_exclude
+global_connect
 
 # TIE CELLS
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H

@@ -8,6 +8,9 @@ proc set_driving_cell {args} {}
 
 load_stage $::env(VIEW_STAGE)
 read_constraints
+if {$::env(VIEW_STAGE) ni {floorplan place}} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 write_timing_model -corner $main_corner -library_name ${top_module}_$main_corner \

@@ -1,0 +1,10 @@
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25.0
+set clock_tree_options {}
+set clock_macro_pins {fakeregfile_128x64 {rclk wclk}}
+
+# The hold margin covers the few picoseconds by which flat timing at the top
+# reads hold inside the partition worse than the partition alone.
+set setup_margin 0.0
+set hold_margin 10.0
