@@ -36,3 +36,4 @@ define run_equivalence
 endef
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
+export TOOL_HOOKS := tools/hooks
