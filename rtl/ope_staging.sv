@@ -444,14 +444,16 @@ module ope_staging
     end
   end
 
-  // No SRAM is enabled in a cycle without a write or a granted read.
-  assert property (@(posedge clk) !rst_n || !(|port_enable_q) || access_q);
-
-  // Reads go to sealed halves only, and never meet a write.
-  for (genvar p = 0; p < PARTITIONS; p++) begin : gen_read_check
-    assert property (@(posedge clk) !rst_n || !read_request[p] || sealed_q[read_half[p]]);
+  // No SRAM is enabled in a cycle without a write or a granted read. Reads go
+  // to sealed halves only, and never meet a write.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(|port_enable_q) || access_q);
+      assert (!write_now || (open_q && !sealed_q[load_half_q]));
+      for (int p = 0; p < PARTITIONS; p++) begin
+        assert (!read_request[p] || sealed_q[read_half[p]]);
+      end
+    end
   end
-
-  assert property (@(posedge clk) !rst_n || !write_now || (open_q && !sealed_q[load_half_q]));
 
 endmodule

@@ -114,7 +114,9 @@ module ope_stream
     hold_acknowledge_core <= hold_core;
   end
 
-  assign core_rst_n = scan_mode ? core_sync_rst_n : core_reset_q;
+  // The synchronizer's output also acts at once, so the core reset is known
+  // from the first edge on.
+  assign core_rst_n = scan_mode ? core_sync_rst_n : core_sync_rst_n & core_reset_q;
 
   // The status restarts at 0 with every core reset, so a ready level left
   // over from before the reset never reaches the fabric side.
