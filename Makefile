@@ -109,19 +109,19 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 # $(1) block, $(2) stage
 stage_inputs = flow/stages/$(2).tcl $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/$(1)/*.txt)
 
-$(PART)/floorplan.stamp: FORCE
+$(PART)/floorplan.stamp: $(PART)/synth.v FORCE
 	@$(STAMP) $@ $(PART)/synth.v $(PART_SDC_ALL) $(call stage_inputs,ope_part,floorplan) --text "corners=$(CORNERS)"
 $(PART)/floorplan.odb: $(PART)/floorplan.stamp
 	$(part_env) CORNERS="$(CORNERS)" NETLIST=$(PART)/synth.v $(call run_layout,flow/stages/floorplan.tcl,$(PART)/floorplan.log)
 
-$(PART)/place.stamp: FORCE
+$(PART)/place.stamp: $(PART)/floorplan.odb FORCE
 	@$(STAMP) $@ $(PART)/floorplan.odb $(PART_SDC_ALL) $(call stage_inputs,ope_part,place) --text "corners=$(CORNERS)"
 $(PART)/place.odb: $(PART)/place.stamp
 	$(part_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/place.tcl,$(PART)/place.log)
 
 # Views are written one corner a session, because a session with several
 # corners gives every view the slow corner's clock-to-output.
-$(PART)/views.stamp: FORCE
+$(PART)/views.stamp: $(PART)/place.odb FORCE
 	@$(STAMP) $@ $(PART)/place.odb $(PART_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_part/*.tcl)
 
 $(PART)/views/ope_part_%.lib: $(PART)/views.stamp
@@ -133,14 +133,14 @@ $(PART)/views/ope_part.lef: $(PART)/views/ope_part_ss.lib
 
 PART_VIEWS = $(PART)/views/ope_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/ope_part_$(corner).lib)
 
-$(TOP)/floorplan.stamp: FORCE
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(PART)/views/ope_part.lef $(foreach corner,$(CORNERS),$(PART)/views/ope_part_$(corner).lib) FORCE
 	@$(STAMP) $@ $(TOP)/synth.v $(TOP_SDC_ALL) $(PART)/views/ope_part.lef \
 	  $(foreach corner,$(CORNERS),$(PART)/views/ope_part_$(corner).lib) \
 	  $(call stage_inputs,ope_top,floorplan) --text "corners=$(CORNERS)"
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
 	$(top_env) CORNERS="$(CORNERS)" NETLIST=$(TOP)/synth.v $(call run_layout,flow/stages/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/place.stamp: FORCE
+$(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOP)/floorplan.odb $(TOP_SDC_ALL) $(call stage_inputs,ope_top,place) --text "corners=$(CORNERS)"
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(top_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/place.tcl,$(TOP)/place.log)
@@ -179,12 +179,12 @@ clean-top:
 FORCE:
 
 # CLOCK TREE, IR ESTIMATE AND PICTURES
-$(PART)/cts.stamp: FORCE
+$(PART)/cts.stamp: $(PART)/place.odb FORCE
 	@$(STAMP) $@ $(PART)/place.odb $(PART_SDC_ALL) $(call stage_inputs,ope_part,cts) --text "corners=$(CORNERS)"
 $(PART)/cts.odb: $(PART)/cts.stamp
 	$(part_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/cts.tcl,$(PART)/cts.log)
 
-$(TOP)/cts.stamp: FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	@$(STAMP) $@ $(TOP)/place.odb $(TOP_SDC_ALL) $(PART)/views/ope_part_ss.lib $(call stage_inputs,ope_top,cts) \
 	  --text "corners=$(CORNERS)"
 $(TOP)/cts.odb: $(TOP)/cts.stamp
@@ -239,3 +239,45 @@ endef
 pictures:
 	$(call draw_pictures,$(PART),$(PART_LEFS))
 	$(call draw_pictures,$(TOP),$(TOP_LEFS))
+
+# TESTS AND SIGN-OFF
+# signoff is the machine's sign-off command; every run of it gets its own
+# output folder, because a run empties its folder first.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci test-model test-primitives test-bench function-part function-top mutants-part mutants-top
+.PHONY: early-part early-top check-part-slack check-top-slack signoff-part signoff-top
+
+test-model:
+	$(PYTHON) -m pytest -q model/test_ope_model.py
+
+test-primitives:
+	bash tests/primitives/run.sh
+
+test-bench:
+	bash tb/run.sh
+
+function-part:
+	$(SIGNOFF) run signoff/ope_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-function
+function-top:
+	$(SIGNOFF) run signoff/ope_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top-function
+
+mutants-part:
+	$(SIGNOFF) run signoff/ope_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-mutants
+mutants-top:
+	$(SIGNOFF) run signoff/ope_top.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top-mutants
+
+early-part: $(PART)/place.odb
+	$(SIGNOFF) run signoff/ope_part.toml --early $(PART)/place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-early
+early-top: $(TOP)/place.odb
+	$(SIGNOFF) run signoff/ope_top.toml --early $(TOP)/place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/ope_top-early
+
+check-part-slack: $(PART)/place.odb
+	$(PYTHON) scripts/check_slack.py --block ope_part --stage place --report $(PART)/reports/place.txt
+check-top-slack: $(TOP)/place.odb
+	$(PYTHON) scripts/check_slack.py --block ope_top --stage place --report $(TOP)/reports/place.txt
+
+ci: test-model test-primitives function-part function-top flow check early-part early-top check-part-slack check-top-slack
