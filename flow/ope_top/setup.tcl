@@ -7,6 +7,7 @@ set macro_halo {1.08 0.54}
 set tap_distance 25
 set place_density 0.60
 set max_fanout 24
+set setup_repair_margin 0.0
 set repin_after_placement 0
 
 set scan_enable_port scan_en

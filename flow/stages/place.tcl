@@ -34,6 +34,11 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# Sizing, threshold swaps and buffering on the placed netlist, so that the
+# placed slack shows what the RTL leaves and not what repair would fix anyway.
+repair_timing -setup -setup_margin $setup_repair_margin
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
