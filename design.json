@@ -84,7 +84,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_both"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ope_model.py",
