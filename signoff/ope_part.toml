@@ -7,6 +7,25 @@ synth = "build/ope_part/synth.v"
 def = "build/ope_part/final.def"
 gds = "build/ope_part/final.gds"
 
+# PORT BUDGETS
+# The top's spine register and wire take 55% of the period, as the plan
+# derives, so each port keeps 45% inside the partition.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.393]
+output_ns = [0.0, 0.393]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ope_part/func.sdc"]

@@ -45,7 +45,7 @@ if {$ope_mode eq "shift"} {
 } else {
   set port_budget 393
 }
-set spine_inputs [get_ports {rst_core_n cfg_* act_* wgt_* res_ready}]
+set spine_inputs [get_ports {rst_core_n cfg_valid cfg_negate cfg_relu act_valid act_enable[*] act_row[*] act_value[*] act_last act_end wgt_valid wgt_enable[*] wgt_column[*] wgt_value[*] wgt_last res_ready}]
 set spine_outputs [get_ports {cfg_credit act_credit wgt_credit res_valid res_data[*] res_last sts_*}]
 if {![info exists ope_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -61,5 +61,12 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max $port_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
+
+# The flow times scan_en at the functional period, where its real budget is
+# the shift mode's at 10 ns. Its delay is taken as 0 there, so the enable tree
+# is built but not held to a budget that no mode has.
+if {$ope_mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

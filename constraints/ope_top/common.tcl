@@ -73,6 +73,13 @@ set fabric_scan_out [get_ports {scan_out[38] scan_out[39]}]
 set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max $port_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
+
+# The flow times scan_en at the functional period, where its real budget is
+# the shift mode's at 10 ns. Its delay is taken as 0 there, so the enable tree
+# is built but not held to a budget that no mode has.
+if {$ope_mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+}
 set_input_delay {*}$core_outside -max $port_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $port_budget $core_scan_out
