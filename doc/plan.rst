@@ -33,12 +33,12 @@ sustained goal, 50% random operands                        40 (62.5% of peak)
 Levels, clocks and modes
 ------------------------
 
-=========  ===========  ==============================  ===========  ==================
-Level      Module       Instances                       Signal       Supply
-=========  ===========  ==============================  ===========  ==================
-top        ``ope_top``  1                               M2 to M7     grid to M9
-partition  ``ope_part`` ``u_part0`` to ``u_part3``      M2 to M6     grid and pins to M6
-=========  ===========  ==============================  ===========  ==================
+=========  ============  ==============================  ===========  ===================
+Level      Module        Instances                       Signal       Supply
+=========  ============  ==============================  ===========  ===================
+top        ``ope_top``   1                               M2 to M7     grid to M9
+partition  ``ope_part``  ``u_part0`` to ``u_part3``      M2 to M6     grid and pins to M6
+=========  ============  ==============================  ===========  ===================
 
 ===========  ========  =================  ============================================
 Clock        Port      Period             Domain
@@ -58,7 +58,7 @@ capture    0            1              functional periods (launch on capture)
 SDC clock names equal the port names in every mode.
 
 Top-level units
----------
+---------------
 
 Input FIFO
   Asynchronous, 8 entries of 513 bits (data and ``in_last``), written on
@@ -125,7 +125,7 @@ Output FIFO
   like the input FIFO.
 
 Partition units
----------
+---------------
 
 Loop order is weight-stationary. The array holds one weight group (one weight
 beat, up to L weights) while the activation beats of the step (up to four
@@ -183,15 +183,15 @@ refreshed from every write to the same word while the operation is in flight.
 An operation is said to be at distance d from an earlier one on the same word
 when it was granted d cycles later.
 
-========  ==================================  ==========================================
-d         same address                        neighbouring address
-========  ==================================  ==========================================
-1 to 3    never granted (step rule)           no stall, neighbour refreshed at each write
-4         sum forwarded from W into A1        neighbour refreshed
-5         word forwarded from W into D        word forwarded from W into D
-6         last written word into D            last written word into D
-7 or more read from the SRAM                  read from the SRAM
-========  ==================================  ==========================================
+==========  ================================  ===========================================
+d           same address                      neighbouring address
+==========  ================================  ===========================================
+1 to 3      never granted (step rule)         no stall, neighbour refreshed at each write
+4           sum forwarded from W into A1      neighbour refreshed
+5           word forwarded from W into D      word forwarded from W into D
+6           last written word into D          last written word into D
+7 or more   read from the SRAM                read from the SRAM
+==========  ================================  ===========================================
 
 At d = 6 the read and the write meet at one clock edge, where the macro gives
 undefined data, so the word written in the previous cycle is kept in a register
@@ -248,22 +248,56 @@ constraints give 55% of the period (393 ps) to the outside on every port, which
 leaves 321 ps from a pin to its first register or from the last register to the
 pin.
 
+Timing exceptions
+-----------------
+
+Every exception of the constraints is listed here with the argument that makes
+it safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 714`` and ``set_false_path -hold`` between ``clk_core``
+       and ``clk_fab``
+     - The two stream FIFOs, the reset handshake and the engine-ready flag
+       cross through two-flop synchronizers or FIFO words that a synchronized
+       pointer qualifies. One core period bounds the skew between the bits of
+       a Gray pointer and the age of a word against its pointer.
+   * - ``set_max_delay 714`` and ``set_false_path -hold`` from ``rst_core_n``
+       and ``rst_fab_n``
+     - Both reset ports are asynchronous. They reach only the reset
+       synchronizers, the synchronizer of the core reset into ``clk_fab`` and
+       the gates that hold ``in_ready`` and ``out_valid`` low.
+   * - ``set_false_path -setup`` to ``scan_out`` outside the shift mode
+     - A scan output carries the last flop of a chain. The tester samples it
+       only while shifting, which the shift mode times at 10 ns. The hold
+       check stays in every mode.
+   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
+     - Static test controls, held at their mode values. The flow holds only
+       ``scan_mode``.
+   * - ``scan_en`` at no input delay in the flow
+     - Its only budget is the shift mode's (4 ns of 10 ns), which sign-off
+       checks.
+
 Top-level structure
 -------------------
 
 ``ope_top`` holds the stream side and the distribution side as separate
 modules, joined by the load stream and the partitions' links.
 
-==================  ================  ====================================================
-Instance            Module            Contents
-==================  ================  ====================================================
-``u_stream``        ``ope_stream``    both asynchronous FIFOs, fabric-side control, reset
-                                      synchronizers and sequencing, test-mode control
-``u_decoder``       ``ope_decoder``   packet rules, tile descriptors
-``u_distribution``  ``ope_distribution``  staging (``u_staging``), feeders, spine, root gates
-``u_drain``         ``ope_drain``     result links from the partitions, result packets
-``u_part0`` to 3    ``ope_part``      the partitions
-==================  ================  ====================================================
+====================  ======================  ====================================================
+Instance              Module                  Contents
+====================  ======================  ====================================================
+``u_stream``          ``ope_stream``          both asynchronous FIFOs, fabric-side control, reset
+                                              synchronizers and sequencing, test-mode control
+``u_decoder``         ``ope_decoder``         packet rules, tile descriptors
+``u_distribution``    ``ope_distribution``    staging (``u_staging``), feeders, spine, root gates
+``u_drain``           ``ope_drain``           result links from the partitions, result packets
+``u_part0`` to 3      ``ope_part``            the partitions
+====================  ======================  ====================================================
 
 The load stream from the decoder to the staging loader carries one beat a
 cycle with valid and ready:
@@ -309,6 +343,7 @@ The plan asks for at least 68% before the arbitration is built, so we use four
 bank-group buses. The tile turnover takes about 12% of the window at L = 4,
 because the output stream needs 1,434 core cycles for one tile's sums whatever
 the order of the result packet.
+
 Floorplan
 ---------
 

@@ -70,3 +70,10 @@ if {$ope_mode eq "flow"} {
 }
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan outputs are observed only while shifting. In the other modes the last
+# flop of a chain toggles with functional data that nothing samples, so only
+# their hold check is kept there.
+if {$ope_mode ne "shift"} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

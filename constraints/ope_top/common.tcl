@@ -89,6 +89,13 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $port_budget $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
+# Scan outputs are observed only while shifting. In the other modes the last
+# flop of a chain toggles with functional data that nothing samples, so only
+# their hold check is kept there.
+if {$ope_mode ne "shift"} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # RESETS
 # Both reset ports are asynchronous and reach only reset synchronizers and the
 # two-flop synchronizer of the core reset into clk_fab, so they get a bound
