@@ -1,0 +1,58 @@
+Placement trials
+================
+
+The first runs of the real design through placement, at two weight lanes, with
+``make flow`` on the commits named in the runs table. Each run reads the
+placed report at SS with ideal clocks.
+
+Partition
+---------
+
+The first placed partition (P1) missed 714 ps by 159 ps. Its worst paths ran
+from the operand registers through the first multiplier stage, a chain of
+full-adder cells::
+
+    Startpoint: u_array.op_act_value[32]$_DFFE_PP_
+    Endpoint: u_array.gen_row[2].gen_lane[1].u_multiplier.m1_mantissa[15]$_DFF_P_
+           -159.2   slack (VIOLATED)
+
+The placement stage had no timing repair. With ``repair_timing`` after the
+timing-driven placement (P2) the slack rose to -91.6 ps and the TNS halved.
+Barring the full-adder cell in synthesis (P3) gave -125.5 ps, so the cell stays
+allowed.
+
+The remaining misses of P2 were paths from ``scan_en``, which the flow timed at
+the functional period with the port budget of 400 ps, into the scan enables of
+13,310 flops. Its only budget is the shift mode's (4 ns of 10 ns), so the flow
+now takes it at no delay (P4), and the partition meets 714 ps at placement
+with 11 ps to spare.
+
+Top
+---
+
+The first placed top (T2) missed by 405 ps, on the same ``scan_en`` paths into
+the partitions' pins. With that fixed (T4) the worst paths were:
+
+============================================  =========================  ========
+Start                                         End                        Slack
+============================================  =========================  ========
+``u_part0`` (scan chain 0)                    ``scan_out[0]``            -165.2
+``u_distribution.gen_link[2].u_feeder``       spine ``wgt_q``            -112.3
+``rst_fab_n``                                 ``in_ready``               -20.6
+============================================  =========================  ========
+
+* The scan outputs carry the last flop of a chain, which only the shift mode
+  samples, so the other modes now keep only their hold check (see the plan's
+  timing exceptions).
+* The feeder forms each beat from its beat counter through the rank select
+  and the value window in one cycle. That select is being split over two
+  stages.
+* The reset path is the asynchronous fall of ``in_ready``. It is left to the
+  placement of the reset synchronizer beside the handshake pins.
+
+The top's logic sat in the middle of the south band, with the far ends empty,
+although the pins span the whole edge (picture ``ope_top_place.png``). The FIFO
+slices are to be placed above their pins.
+
+Not checked in these runs: clock trees, routing, hold after the tree, IR drop
+on the real netlist.

@@ -1,0 +1,88 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS with ideal clocks,
+5% derates and the setup uncertainty, from ``reports/place.txt`` of the
+stage. Hold before the clock tree is only indicative. Overflow and DRC counts
+come with routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - 2479c37
+     - ope_part
+     - place
+     - -159.2
+     - -166,071
+     - 0.8
+     - n/a
+     - n/a
+     - 12,863 um2, 52%
+     - Placement trials
+   * - P2
+     - 60c604d
+     - ope_part
+     - place, with repair
+     - -91.6
+     - -86,024
+     - 0.8
+     - n/a
+     - n/a
+     - 13,083 um2, 53%
+     - Placement trials
+   * - P3
+     - 60c604d
+     - ope_part
+     - place, FAx1 barred
+     - -125.5
+     - -87,410
+     - 0.9
+     - n/a
+     - n/a
+     - 13,041 um2, 52%
+     - Placement trials
+   * - T2
+     - 60c604d
+     - ope_top
+     - place, with repair
+     - -405.5
+     - -1,092,801
+     - -4.3
+     - n/a
+     - n/a
+     - 535.7 x 344.8 um core, 70%
+     - Placement trials
+   * - P4
+     - 09d69c8
+     - ope_part
+     - place
+     - +11.0
+     - 0
+     - 0.8
+     - n/a
+     - n/a
+     - 122.7 x 202.5 um core, 52%
+     - Placement trials
+   * - T4
+     - 09d69c8
+     - ope_top
+     - place
+     - -165.2
+     - -6,231
+     - -6.0
+     - n/a
+     - n/a
+     - 535.7 x 344.8 um core, 70%
+     - Placement trials
