@@ -15,20 +15,22 @@ Sizes
 
 One package constant sets the size: ``WEIGHT_LANES`` (L) in ``ope_pkg``,
 accepted from 2 to 4. It is a package constant because a hardened block is
-instantiated without parameter overrides.
+instantiated without parameter overrides. The first synthesis set L = 2, the
+lane count whose partition comes nearest the estimate of 70,000 cells (run
+record Sizing of the weight lanes).
 
-========================================  ===============  ===================
-Item                                      per partition    engine at L = 4
-========================================  ===============  ===================
+========================================  ===============  =====================
+Item                                      per partition    engine at L = 2
+========================================  ===============  =====================
 tile rows                                 32               128
-tile columns                              32 L             128
-multipliers                               4 L              64
-requesters (skid queues) and banks        4 L              64
-bank SRAMs (fakeregfile_128x64)           4 L              64
+tile columns                              32 L             64
+multipliers                               4 L              32
+requesters (skid queues) and banks        4 L              32
+bank SRAMs (fakeregfile_128x64)           4 L              32
 staging SRAMs (fakeram_256x128)                            8
-peak products a core cycle                4 L              64
-sustained goal, 50% random operands                        40 (62.5% of peak)
-========================================  ===============  ===================
+peak products a core cycle                4 L              32
+sustained goal, 50% random operands                        20 (62.5% of peak)
+========================================  ===============  =====================
 
 Levels, clocks and modes
 ------------------------
@@ -232,6 +234,69 @@ asynchronous reset.
 * Each partition clears its banks (128 cycles) and raises ``sts_ready``. When
   all four are ready, the top tells the fabric side through a synchronizer, and
   ``in_ready`` may rise.
+
+Clocking
+--------
+
+* ``clk_core`` enters at the south centre. The top's tree runs along the spine
+  to the four root gates and the top's registers, and it is balanced to the
+  insertion delay that the partition's timing view gives, so that the spine
+  registers on both sides of a partition pin see one clock edge.
+* ``clk_fab`` enters at the south centre and serves only the fabric side of
+  both FIFOs along the south edge.
+* Clock gates: a root gate a partition at the top, one gate a bank pipeline
+  and one a skid queue in the partition, one a FIFO row, and gates on the
+  feeders, staging control and drain buffers. Every gate is an ICG cell behind
+  ``ope_clock_gate`` with its test enable on ``scan_en``.
+* The SRAM clock pins hang on the register tree, not on a tree of their own,
+  because the tree builder would otherwise clock them well before the flops
+  that read them.
+
+Scan plan
+---------
+
+* Mux-D scan, swapped in after the floorplan and stitched by location after the
+  first global placement, with chains by clock domain and never mixed.
+* Each partition has eight chains on its own ports (``scan_in``,
+  ``scan_out`` bits 0 to 7), about 1,660 flops each at two lanes. The top
+  passes them to chains 8 p to 8 p + 7 of its ports and adds six chains on
+  ``clk_core`` (32 to 37) and two on ``clk_fab`` (38 and 39).
+* A chain never ends on a synchronizer's first stage, and the two flops of
+  each reset synchronizer stay outside the chains, because they have an
+  asynchronous reset, which no scan flop of the kit has.
+* ``scan_mode`` bypasses the reset synchronizers so that the tester controls
+  the resets, and ``scan_en`` gets a buffer tree.
+
+Power plan
+----------
+
+* The grid is fed from bumps on a 50 um pitch on M9. The static drop per rail
+  must stay within 3% of 0.63 V (18.9 mV) at 1.25 times full-load power, with
+  3.5 mW a bank SRAM and 5 mW a staging SRAM. We share it as 2% (12.6 mV) for
+  the top and 1% (6.3 mV) for the partition, and the sign-off limits of both
+  levels carry those shares.
+* The top has a dense M8 and M9 mesh and M7 straps over the partitions. Each
+  partition has an M5 and M6 mesh with its supply pins on M6, and straps over
+  its banks.
+* Idle must stay within 15% and quarter load within 45% of full-load
+  standard-cell power. The root gates stop an idle partition, the gates of the
+  bank pipelines, queues and FIFO rows stop idle logic inside, and every SRAM
+  enable is low without an access.
+
+Reset lengths
+-------------
+
+* The shortest reset pulse is 8 ns (8 ``clk_fab`` cycles, 11.2 ``clk_core``
+  cycles). It must cover the two-flop synchronizer of ``rst_core_n`` into
+  ``clk_fab`` (up to 3 edges, 3 ns) and the hold request back into the core
+  (up to 3 core edges, about 2 ns), so that the core is held before the port
+  pulse ends. The rest of the sequence is held by the handshake itself.
+* From the later release to ``in_ready``: the reset synchronizer (2 core
+  cycles), the spine's reset stages (2), the partition's own reset register and
+  the bank clear (128 writes and a few cycles of control), the ready status back
+  through the spine (2), and the synchronizer into ``clk_fab`` (3 fabric
+  cycles). That is about 140 core cycles and 3 fabric cycles, or 103 ns. The
+  specification allows 300 ns, which the bench checks after every reset.
 
 Timing budget
 -------------
