@@ -147,7 +147,11 @@ entries each) pass, so every weight crosses the spine once a step.
    drives four buses into the crossbar, one for each bank group (bank mod 4),
    and accepts at most one grant on each, oldest entry first. The request
    matrix and the eligibility are registered one cycle ahead, so the loop that
-   closes in one cycle is only grant, accept and window update. A bank serves
+   closes in one cycle is only grant, accept and window update. An accepted
+   entry stays in its slot for one cycle as a hole that no longer requests,
+   and the slots close up a cycle later, so the wide slot moves come from
+   registers. The request window reaches past the holes, so it always holds
+   the four oldest live entries. A bank serves
    one step at a time: it may grant products of a step only after it has
    granted every product of the older steps (counted per bank and step from
    array issue), and no earlier than the fourth cycle after its last grant of

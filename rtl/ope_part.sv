@@ -168,7 +168,7 @@ module ope_part
   logic                 issue_step_last;
   logic                 step_counted;
   logic [STEP_BITS-1:0] counted_step;
-  logic [3:0]           queue_count [REQUESTERS];
+  logic [2:0]           queue_fill [REQUESTERS];
   logic [1:0]           in_flight [REQUESTERS];
   logic [STEP_BITS-1:0] bank_step [BANKS];
   logic [BANKS-1:0][3:0] bank_next_step;
@@ -202,7 +202,7 @@ module ope_part
     .issue_step_last (issue_step_last),
     .step_counted    (step_counted),
     .counted_step    (counted_step),
-    .queue_count     (queue_count),
+    .queue_fill      (queue_fill),
     .in_flight       (in_flight),
     .bank_step       (bank_step),
     .bank_pending    (bank_pending),
@@ -253,6 +253,7 @@ module ope_part
   logic [BANKS-1:0]       grant [REQUESTERS];
   logic [BANKS-1:0]       accept [REQUESTERS];
   logic [ENTRY_BITS-1:0]  bus_entry [REQUESTERS][BUSES];
+  logic [REQUESTERS-1:0]  queue_occupied;
   logic [REQUESTERS-1:0]  queue_busy;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : gen_queue
@@ -260,7 +261,7 @@ module ope_part
 
     ope_clock_gate u_gate (
       .clk_in      (clk_core),
-      .enable      (!rst_n[RESET_QUEUE+r] || queue_count[r] != 4'd0 || push_valid[r]),
+      .enable      (!rst_n[RESET_QUEUE+r] || queue_occupied[r] || push_valid[r]),
       .test_enable (scan_en),
       .clk_out     (clk_queue)
     );
@@ -276,10 +277,11 @@ module ope_part
       .grant      (grant[r]),
       .accept     (accept[r]),
       .bus_entry  (bus_entry[r]),
-      .count      (queue_count[r])
+      .occupied   (queue_occupied[r]),
+      .fill       (queue_fill[r])
     );
 
-    assign queue_busy[r] = queue_count[r] != 4'd0;
+    assign queue_busy[r] = queue_occupied[r];
   end
 
   // ARBITERS AND STEP RULE

@@ -74,7 +74,7 @@ module ope_part_adder (
   logic        s2_subtract;
   logic [7:0]  s2_exponent;
   logic [26:0] s2_large;
-  logic [26:0] s2_small;
+  logic [26:0] s2_small;       // inverted for a subtraction
 
   always_ff @(posedge clk) begin
     s2_nan <= s1_nan;
@@ -85,23 +85,40 @@ module ope_part_adder (
     s2_subtract <= s1_subtract;
     s2_exponent <= s1_exponent;
     s2_large <= {s1_large, 3'b000};
-    s2_small <= aligned;
+    s2_small <= s1_subtract ? ~aligned : aligned;
   end
 
   // STAGE A3 ADD AND COUNT LEADING ZEROS
+  // The count is a tree over the sum with a one appended below bit 0, which
+  // gives 28 for a zero sum. The zero test compares the operands, beside the
+  // adder.
+  function automatic logic [4:0] leading_zeros(input logic [31:0] bits);
+    logic [31:0]      valid;
+    logic [31:0][4:0] zeros;
+    logic [31:0]      next_valid;
+    logic [31:0][4:0] next_zeros;
+    valid = bits;
+    zeros = '0;
+    for (int level = 1; level <= 5; level++) begin
+      next_valid = '0;
+      next_zeros = '0;
+      for (int g = 0; g < (32 >> level); g++) begin
+        next_valid[g] = valid[2*g+1] || valid[2*g];
+        next_zeros[g] = valid[2*g+1] ? zeros[2*g+1] : (zeros[2*g] | (5'd1 << (level - 1)));
+      end
+      valid = next_valid;
+      zeros = next_zeros;
+    end
+    return zeros[0];
+  endfunction
+
   logic [27:0] total;
   logic [4:0]  leading;
+  logic        exact_zero;
 
-  assign total = s2_subtract ? {1'b0, s2_large} - {1'b0, s2_small} : {1'b0, s2_large} + {1'b0, s2_small};
-
-  always_comb begin
-    leading = 5'd28;
-    for (int i = 0; i < 28; i++) begin
-      if (total[i]) begin
-        leading = 5'(27 - i);
-      end
-    end
-  end
+  assign total = {1'b0, s2_large} + {s2_subtract, s2_small} + 28'(s2_subtract);
+  assign leading = leading_zeros({total, 4'b1000});
+  assign exact_zero = s2_subtract ? (s2_large ^ s2_small) == '1 : (s2_large | s2_small) == '0;
 
   logic        s3_nan;
   logic        s3_inf;
@@ -119,7 +136,7 @@ module ope_part_adder (
     s3_inf_sign <= s2_inf_sign;
     s3_zero_sign <= s2_zero_sign;
     s3_sign <= s2_sign;
-    s3_exact_zero <= total == 28'd0;
+    s3_exact_zero <= exact_zero;
     s3_exponent <= s2_exponent;
     s3_total <= total;
     s3_leading <= leading;

@@ -38,10 +38,10 @@ module ope_part_array
   logic                          op_step_last;
   logic [STEP_BITS-1:0]          op_step;
   logic [3:0][4:0]               op_row;
-  logic [3:0][15:0]              op_act_value;
   logic [LANES-1:0][JQ_BITS-1:0] op_jq;
   logic [LANES-1:0][JR_BITS-1:0] op_jr;
-  logic [LANES-1:0][15:0]        op_wgt_value;
+  logic [15:0]                   op_act_value [REQUESTERS];    // one copy per multiplier
+  logic [15:0]                   op_wgt_value [REQUESTERS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,13 +63,18 @@ module ope_part_array
     end
   end
 
+  // The operands load in every cycle, as only valid products are read, so
+  // that the late issue decision drives no enables. Each multiplier has its
+  // own copy to keep the partial product fan-out low.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      op_row <= act_row;
-      op_act_value <= act_value;
-      op_jq <= wgt_jq;
-      op_jr <= wgt_jr;
-      op_wgt_value <= wgt_value;
+    op_row <= act_row;
+    op_jq <= wgt_jq;
+    op_jr <= wgt_jr;
+    for (int k = 0; k < 4; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        op_act_value[k*LANES+l] <= act_value[k];
+        op_wgt_value[k*LANES+l] <= wgt_value[l];
+      end
     end
   end
 
@@ -103,8 +108,8 @@ module ope_part_array
 
       ope_part_multiplier u_multiplier (
         .clk     (clk),
-        .a       (op_act_value[k]),
-        .b       (op_wgt_value[l]),
+        .a       (op_act_value[R]),
+        .b       (op_wgt_value[R]),
         .negate  (negate),
         .product (product)
       );

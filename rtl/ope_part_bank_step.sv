@@ -23,18 +23,26 @@ module ope_part_bank_step
 
   // COUNTERS
   for (genvar t = 0; t < 4; t++) begin : gen_count
-    logic [COUNT_BITS-1:0] added;
+    logic [5:0]            added;
     logic                  removed;
+    logic [5:0]            change;       // added less removed, two's complement
 
-    assign added = increment_step == STEP_BITS'(t) ? COUNT_BITS'(increment) : '0;
+    assign added = increment_step == STEP_BITS'(t) ? {1'b0, increment} : '0;
     assign removed = granted && step == STEP_BITS'(t);
-    assign pending[t] = count[t] != '0;
+    logic [COUNT_BITS-1:0] change_wide;
 
+    assign change = added - 6'(removed);
+    assign change_wide = {{(COUNT_BITS-6){change[5]}}, change};
+
+    // The flag is registered beside the count, from a compare that needs
+    // no sum, so the step switch and the array stall read it at once.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[t] <= '0;
+        pending[t] <= 1'b0;
       end else begin
-        count[t] <= count[t] + added - COUNT_BITS'(removed);
+        count[t] <= count[t] + change_wide;
+        pending[t] <= count[t] != COUNT_BITS'(-change_wide);
       end
     end
   end
@@ -45,7 +53,7 @@ module ope_part_bank_step
   // one cycle after the switch, is then at least four cycles after the last.
   logic advance;
 
-  assign advance = step != counted_step && count[step] == '0 && !granted_before;
+  assign advance = step != counted_step && (pending & step_onehot) == '0 && !granted_before;
   assign next_step_onehot = advance ? {step_onehot[2:0], step_onehot[3]} : step_onehot;
 
   always_ff @(posedge clk) begin

@@ -19,33 +19,48 @@ module ope_part_skid_queue
   // Crossbar buses, bank b on bus b mod BUSES
   output logic [ENTRY_BITS-1:0] bus_entry [BUSES],
 
-  output logic [3:0]            count
+  output logic                  occupied,      // a live entry is held
+  output logic [2:0]            fill           // live entries at least DEPTH - 2, DEPTH - 1, DEPTH
 );
 
   localparam int DEPTH = QUEUE_DEPTH;
   localparam int SHIFTS = WINDOW + 1;
   localparam int PATTERNS = 2 ** WINDOW;
 
-  logic [DEPTH-1:0]      slot_valid;
-  logic [BANKS-1:0]      slot_request [DEPTH];    // bank one-hot while the entry may request
-  logic [BANK_BITS-1:0]  slot_bank [DEPTH];
-  logic [3:0]            slot_step [DEPTH];
-  logic [ENTRY_BITS-1:0] slot_entry [DEPTH];
-  logic [DEPTH:0]        count_onehot;
+  // An accepted entry stays in its slot for one more cycle as a hole, with
+  // its request cleared, and the slots close up behind it a cycle later.
+  // The moves are then set by registers alone and stay off the loop from
+  // grant to accept. The window reaches past the holes, so it still holds
+  // the four oldest live entries.
+  logic [DEPTH-1:0]        slot_valid;              // live entry or hole
+  logic [BANKS-1:0]        slot_request [DEPTH];    // bank one-hot while the entry may request
+  logic [BANK_BITS-1:0]    slot_bank [DEPTH];
+  logic [3:0]              slot_step [DEPTH];
+  logic [ENTRY_BITS-1:0]   slot_entry [DEPTH];
+  logic [WINDOW-1:0]       hole;
+  logic [DEPTH-WINDOW-1:0] window_extra;            // slots past the window that it reaches
+  logic [DEPTH-1:0]        in_window;
+  logic [DEPTH:0]          used_onehot;             // slots in use, holes included
 
   // REQUESTS FROM THE WINDOW
+  logic [BANKS-1:0] window_request [DEPTH];
+
+  assign in_window = {window_extra, {WINDOW{1'b1}}};
+
   always_comb begin
     request = '0;
-    for (int s = 0; s < WINDOW; s++) begin
-      request = request | slot_request[s];
+    for (int s = 0; s < DEPTH; s++) begin
+      window_request[s] = in_window[s] ? slot_request[s] : '0;
+      request = request | window_request[s];
     end
   end
 
   // ACCEPT, OLDEST ENTRY FIRST ON EACH BUS
-  logic [BANKS-1:0]  bus_mask [BUSES];
-  logic [WINDOW-1:0] hit [BUSES];
-  logic [WINDOW-1:0] taken [BUSES];
-  logic [WINDOW-1:0] removed;
+  logic [BANKS-1:0] bus_mask [BUSES];
+  logic [DEPTH-1:0] hit [BUSES];
+  logic [DEPTH-1:0] taken [BUSES];
+  logic [DEPTH-1:0] removed;
+  logic [BUSES-1:0] bus_taken;
 
   always_comb begin
     for (int x = 0; x < BUSES; x++) begin
@@ -55,16 +70,19 @@ module ope_part_skid_queue
     end
     removed = '0;
     for (int x = 0; x < BUSES; x++) begin
-      for (int s = 0; s < WINDOW; s++) begin
-        hit[x][s] = (grant & slot_request[s] & bus_mask[x]) != '0;
+      for (int s = 0; s < DEPTH; s++) begin
+        hit[x][s] = (grant & window_request[s] & bus_mask[x]) != '0;
       end
-      taken[x] = hit[x] & ~(hit[x] - WINDOW'(1));
+      for (int s = 0; s < DEPTH; s++) begin
+        taken[x][s] = hit[x][s] && (hit[x] & ((DEPTH'(1) << s) - DEPTH'(1))) == '0;
+      end
       removed = removed | taken[x];
+      bus_taken[x] = hit[x] != '0;
     end
     accept = '0;
-    for (int s = 0; s < WINDOW; s++) begin
+    for (int s = 0; s < DEPTH; s++) begin
       for (int b = 0; b < BANKS; b++) begin
-        if (taken[b % BUSES][s] && slot_request[s][b]) begin
+        if (taken[b % BUSES][s] && window_request[s][b]) begin
           accept[b] = grant[b];
         end
       end
@@ -72,27 +90,26 @@ module ope_part_skid_queue
   end
 
   // BUS REGISTERS
+  // A bus register loads in every cycle, zero when nothing is taken, because
+  // an enable would add a level behind the late accept.
   for (genvar x = 0; x < BUSES; x++) begin : gen_bus
     logic [ENTRY_BITS-1:0] selected;
 
     always_comb begin
       selected = '0;
-      for (int s = 0; s < WINDOW; s++) begin
+      for (int s = 0; s < DEPTH; s++) begin
         selected = selected | ({ENTRY_BITS{taken[x][s]}} & slot_entry[s]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (taken[x] != '0) begin
-        bus_entry[x] <= selected;
-      end
+      bus_entry[x] <= selected;
     end
   end
 
-  // WINDOW UPDATE
-  // Slot i takes the i-th surviving entry. Both the source of every slot
-  // and the number of entries that leave are tables of the removed window
-  // slots, so that the loop from grant to the slot registers stays short.
+  // SLOT MOVES
+  // Slot i takes the i-th slot that is not a hole. Both the source of every
+  // slot and the number of holes are tables of the registered holes.
   function automatic logic [SHIFTS-1:0] source_of(input int slot, input int pattern);
     int kept;
     kept = 0;
@@ -107,58 +124,78 @@ module ope_part_skid_queue
     return '0;
   endfunction
 
-  function automatic logic [SHIFTS-1:0] leaving_of(input logic [WINDOW-1:0] pattern);
-    return SHIFTS'(1) << $countones(pattern);
-  endfunction
-
   logic [SHIFTS-1:0] source [DEPTH];
-  logic [SHIFTS-1:0] leaving;     // one-hot count of entries that leave
+  logic [SHIFTS-1:0] leaving;     // one-hot count of holes
 
   always_comb begin
     leaving = '0;
     for (int p = 0; p < PATTERNS; p++) begin
-      if (removed == WINDOW'(p)) begin
-        leaving = leaving_of(WINDOW'(p));
+      if (hole == WINDOW'(p)) begin
+        leaving = SHIFTS'(1) << $countones(WINDOW'(p));
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
       source[i] = '0;
       for (int p = 0; p < PATTERNS; p++) begin
-        if (removed == WINDOW'(p)) begin
+        if (hole == WINDOW'(p)) begin
           source[i] = source_of(i, p);
         end
       end
     end
   end
 
-  // One-hot count of the entries kept, and the count after the push
-  logic [DEPTH:0] kept_onehot;
-  logic [DEPTH:0] next_onehot;
+  // SLOT COUNTS
+  // The flags for the array stall count the live entries only, as if the
+  // accepted entries had left at once. They are read off a thermometer of
+  // the slots in use, so the late count of accepts only selects.
+  logic [DEPTH:0]       kept_onehot;
+  logic [DEPTH:0]       next_onehot;
+  logic [DEPTH+BUSES:0] next_at_least;    // slots in use next cycle at least n
+  logic [SHIFTS-1:0]    accepted;         // one-hot count of entries accepted now
+  logic [3:0]           live_at_least;    // live entries at least 1, DEPTH - 2, DEPTH - 1, DEPTH
 
   always_comb begin
     kept_onehot = '0;
     for (int k = 0; k < SHIFTS; k++) begin
       if (leaving[k]) begin
-        kept_onehot = count_onehot >> k;
+        kept_onehot = used_onehot >> k;
       end
     end
     next_onehot = push_valid ? {kept_onehot[DEPTH-1:0], 1'b0} : kept_onehot;
+    next_at_least = '0;
+    for (int n = 0; n <= DEPTH; n++) begin
+      next_at_least[n] = (next_onehot >> n) != '0;
+    end
+    accepted = '0;
+    for (int n = 0; n <= BUSES; n++) begin
+      if ($countones(bus_taken) == n) begin
+        accepted = SHIFTS'(1) << n;
+      end
+    end
+    live_at_least = '0;
+    for (int k = 0; k < SHIFTS; k++) begin
+      if (accepted[k]) begin
+        live_at_least = {next_at_least[DEPTH+k], next_at_least[DEPTH-1+k], next_at_least[DEPTH-2+k], next_at_least[1+k]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      count_onehot <= (DEPTH+1)'(1);
+      occupied <= 1'b0;
+      fill <= '0;
+      used_onehot <= (DEPTH+1)'(1);
       slot_valid <= '0;
+      window_extra <= '0;
     end else begin
-      count_onehot <= next_onehot;
-      for (int n = 0; n <= DEPTH; n++) begin
-        if (next_onehot[n]) begin
-          count <= 4'(n);
-        end
-      end
+      used_onehot <= next_onehot;
+      occupied <= live_at_least[0];
+      fill <= live_at_least[3:1];
       for (int i = 0; i < DEPTH; i++) begin
-        slot_valid[i] <= (next_onehot >> (i + 1)) != '0;
+        slot_valid[i] <= next_at_least[i+1];
+      end
+      for (int i = 0; i < DEPTH - WINDOW; i++) begin
+        window_extra[i] <= (accepted >> (i + 1)) != '0;
       end
     end
   end
@@ -203,6 +240,7 @@ module ope_part_skid_queue
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_slot
     logic                  push_here;
+    logic                  moved_taken;
     logic [BANKS-1:0]      moved_request;
     logic [BANK_BITS-1:0]  moved_bank;
     logic [3:0]            moved_step;
@@ -211,12 +249,14 @@ module ope_part_skid_queue
     assign push_here = push_valid && kept_onehot[i];
 
     always_comb begin
+      moved_taken = 1'b0;
       moved_request = '0;
       moved_bank = '0;
       moved_step = '0;
       moved_entry = '0;
-      for (int c = 1; c < SHIFTS; c++) begin
+      for (int c = 0; c < SHIFTS; c++) begin
         if (i + c < DEPTH && source[i][c]) begin
+          moved_taken = moved_taken | removed[(i+c) % DEPTH];
           moved_request = moved_request | stay_request[(i+c) % DEPTH];
           moved_bank = moved_bank | slot_bank[(i+c) % DEPTH];
           moved_step = moved_step | slot_step[(i+c) % DEPTH];
@@ -230,12 +270,21 @@ module ope_part_skid_queue
         slot_request[i] <= '0;
       end else if (push_here) begin
         slot_request[i] <= push_request;
-      end else if (source[i][SHIFTS-1:1] != '0) begin
-        slot_request[i] <= moved_request;
-      end else if (source[i][0]) begin
-        slot_request[i] <= stay_request[i];
-      end else begin
+      end else if (moved_taken) begin
         slot_request[i] <= '0;
+      end else begin
+        slot_request[i] <= moved_request;
+      end
+    end
+
+    // Accepted entries only move into the window slots
+    if (i < WINDOW) begin : gen_hole
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          hole[i] <= 1'b0;
+        end else begin
+          hole[i] <= moved_taken;
+        end
       end
     end
 
@@ -248,6 +297,15 @@ module ope_part_skid_queue
         slot_bank[i] <= moved_bank;
         slot_step[i] <= moved_step;
         slot_entry[i] <= moved_entry;
+      end
+    end
+  end
+
+  // A hole never requests, so no entry is granted twice
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < WINDOW; i++) begin
+        assert (!hole[i] || slot_request[i] == '0);
       end
     end
   end

@@ -30,7 +30,7 @@ module ope_part_step_control
   output logic                          issue_step_last,
   input  logic                          step_counted,
   output logic [STEP_BITS-1:0]          counted_step,
-  input  logic [3:0]                    queue_count [REQUESTERS],
+  input  logic [2:0]                    queue_fill [REQUESTERS],
   input  logic [1:0]                    in_flight [REQUESTERS],
 
   // Banks
@@ -116,7 +116,7 @@ module ope_part_step_control
     end
     queue_full = 1'b0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (queue_count[r] + {2'b00, in_flight[r]} >= 4'(QUEUE_DEPTH)) begin
+      if (queue_fill[r][2] || (queue_fill[r][1] && in_flight[r] != 2'd0) || (queue_fill[r][0] && in_flight[r][1])) begin
         queue_full = 1'b1;
       end
     end
@@ -142,6 +142,30 @@ module ope_part_step_control
     end
   end
 
+  // Both counts are formed for every case of freed ahead of the issue
+  // decision, which only selects among them.
+  logic [INDEX_BITS:0] act_count_written;
+  logic [INDEX_BITS:0] act_count_next;
+  logic [INDEX_BITS:0] act_credits_paid;
+  logic [INDEX_BITS:0] act_credits_owed_next;
+  logic [INDEX_BITS:0] act_credits_owed;
+
+  assign act_count_written = act_count + (INDEX_BITS+1)'(act_write);
+  assign act_credits_paid = act_credits_owed - (INDEX_BITS+1)'(act_credits_owed != '0);
+
+  always_comb begin
+    if (step_done) begin
+      act_count_next = act_count_written - {1'b0, act_offset} - (INDEX_BITS+1)'(1);
+      act_credits_owed_next = act_credits_paid + {1'b0, act_offset} + (INDEX_BITS+1)'(1);
+    end else if (tile_end) begin
+      act_count_next = act_count_written - (INDEX_BITS+1)'(1);
+      act_credits_owed_next = act_credits_paid + (INDEX_BITS+1)'(1);
+    end else begin
+      act_count_next = act_count_written;
+      act_credits_owed_next = act_credits_paid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act_base <= '0;
@@ -150,7 +174,7 @@ module ope_part_step_control
       issue_step <= '0;
       counted_step <= '0;
     end else begin
-      act_count <= act_count + (INDEX_BITS+1)'(act_write) - freed;
+      act_count <= act_count_next;
       if (step_done || tile_end) begin
         act_base <= act_read_index + INDEX_BITS'(1);
         act_read_index <= act_read_index + INDEX_BITS'(1);
@@ -209,7 +233,6 @@ module ope_part_step_control
   end
 
   // CREDITS
-  logic [INDEX_BITS:0] act_credits_owed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,7 +241,7 @@ module ope_part_step_control
       wgt_credit <= 1'b0;
       cfg_credit <= 1'b0;
     end else begin
-      act_credits_owed <= act_credits_owed + freed - (INDEX_BITS+1)'(act_credits_owed != '0);
+      act_credits_owed <= act_credits_owed_next;
       act_credit <= act_credits_owed != '0;
       wgt_credit <= wgt_pop;
       cfg_credit <= apply;

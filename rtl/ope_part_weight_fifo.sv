@@ -45,6 +45,9 @@ module ope_part_weight_fifo
   logic [INDEX_BITS-1:0] write_pointer;
   logic [INDEX_BITS-1:0] read_pointer;
   logic [INDEX_BITS:0]   count;
+  logic [INDEX_BITS:0]   count_written;
+
+  assign count_written = count + (INDEX_BITS+1)'(write);
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
     return index == INDEX_BITS'(WGT_DEPTH - 1) ? '0 : index + INDEX_BITS'(1);
@@ -62,7 +65,7 @@ module ope_part_weight_fifo
       if (pop) begin
         read_pointer <= next_index(read_pointer);
       end
-      count <= count + (INDEX_BITS+1)'(write) - (INDEX_BITS+1)'(pop);
+      count <= pop ? count_written - (INDEX_BITS+1)'(1) : count_written;
     end
   end
 
