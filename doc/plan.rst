@@ -347,9 +347,9 @@ it safe.
    * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
      - Static test controls, held at their mode values. The flow holds only
        ``scan_mode``.
-   * - ``scan_en`` at no input delay in the flow
+   * - ``set_false_path -setup`` from ``scan_en``, in the flow only
      - Its only budget is the shift mode's (4 ns of 10 ns), which sign-off
-       checks.
+       checks. The flow still builds its tree and repairs its hold.
 
 Top-level structure
 -------------------
@@ -429,36 +429,80 @@ Synthesized cell area            *A*          the netlist, macros excluded
 Scan swap growth                 1.12         SDFH flops replace DFFHQN flops
 Tree, repair and hold growth     1.15         allowance from scan netlist to routing
 Tap share of the core            0.6%         TAPCELL every 25 um and at row ends
-Bank SRAMs (16)                  4,494 um2    16 x 8.36 x 33.6 um
+Bank SRAMs (8)                   2,247 um2    8 x 8.36 x 33.6 um
 Target utilization               57%          the specification
 ===============================  ===========  =============================================
 
 The core area is then
 
-    core = (1.12 x 1.15 x A + 4,494 um2) / (0.57 - 0.006)
+    core = (1.12 x 1.15 x A + 2,247 um2) / (0.57 - 0.006)
 
-The height is set by the bank columns. Four banks on a pitch of 33.75 um
-(125 rows) stack to 134.85 um, which must fill the north two thirds of the
-core, so the core is 202.5 um high (750 rows). The width is the core area
-over that height, rounded up to 0.432 um, and is never less than the four
-columns, the two shared channels of 20 um and the 2.16 um gap between the
-middle columns (75.6 um).
+The current synthesis gives *A* = 9,111 um2, so the core is 24,791 um2.
 
-At the architecture's estimate of 70,000 cells and the mean cell area of a
-20,000-cell test block (0.13 um2), *A* is about 9,100 um2. That gives a core
-of 28,750 um2, 142.1 x 202.5 um, with two pipeline channels of 53.3 um. The
-die adds 1.08 um on every side (144.3 x 204.7 um). The width is to be read
-again from the first synthesis of the real partition.
+The eight banks stand in two rows of four along the north edge. Columns 0 and
+2 are mirrored, so that each pair of columns has its pins on a shared channel,
+and that channel holds the pipelines of its four banks. The registers of each
+bank are held in their channel during the first placement, so that no
+pipeline ends up behind the backs of the middle columns. The
+queues, arbiters and crossbar lie in the centre below the channels, the
+drain reader just below the bank field that it reads, and the array, operand
+buffers and weight FIFO along the south edge by the ports.
+
+Four banks a column would stack to 134.85 um, and with the bank field over the
+north two thirds the core would be 202.5 um high and 122.7 um wide. The eight
+banks would then fill only two columns with one channel, and four such
+partitions make a top only about 1.55 times as wide as it is high. With two rows
+the bank field is 67.35 um high, so the height is set by the top instead. The
+top core is four partition dies and three channels wide and one partition die
+and the south band high. With a die margin *m* of 1.08 um, channels *c* of
+12 um, a south band *B* of 140 um and a top twice as wide as it is high, the
+partition core height *h* is the positive root of
+
+    2 h^2 + (2 (2 m + B) - 8 m - 3 c) h - 4 core = 0
+
+At 24,791 um2 that is h = 170.91 um (633 rows), and the width is the core
+area over that height, rounded up to 0.432 um, 145.15 um. The bank rows then
+fill the north 39% of the core and the two pipeline channels are 54.8 um wide.
+The width is never less than the four columns, two channels of 20 um and the
+2.16 um gap between the middle columns (75.6 um). The die adds 1.08 um on
+every side (147.3 x 173.1 um).
 
 The top follows from the partition row. Its core is four partition widths
 plus three channels of 12 um, and its height is the partition, the spine band
 (20 um), a feeder band (20 um), the staging SRAMs (84 um) and the FIFO band
-along the south edge (16 um), 344.7 um in all. With the partition above, the
-top core is about 613 x 345 um. The partition pitch is rounded down to the
-0.144 um grid on which macros are placed, so that no channel grows beyond
-12 um.
+along the south edge (16 um). With the partition above, the top core is
+625.5 x 313.2 um, 2.0 times as wide as high. The partition pitch is rounded
+down to the 0.144 um grid on which macros are placed, so that no channel grows
+beyond 12 um. The staging SRAMs stand at the centre in four mirrored pairs,
+each pair's pins on a 20 um channel between them.
 
 Pins of the top follow ``flow/ope_top/pin_order.txt``, which
 ``scripts/pin_order.py`` writes from the rule in the interface
 specification. The 1,116 pins are spread evenly along the south edge on M5
-at a pitch of 0.576 um (for a 613 um die).
+at a pitch of 0.528 um. The registers of both stream FIFOs are cut into 64
+byte slices, each placed in the FIFO band over its sixteen pins, where the
+input and output bytes stand side by side, and the last-beat bits over
+``in_last`` and ``out_last``. A slice's region covers 70% of its pins' span,
+because the placer keeps all other cells out of a region and the port
+buffers and read multiplexers need the gaps. The regions are kept through
+timing-driven placement, where the decoder and the drain pull hardest on the
+storage, and are removed before repair.
+
+The placement run of both levels at two lanes (``make flow`` from the current
+synthesis, setup at the slow corner after placement) gave these figures:
+
+=========  ===============  ===========  ============  ===========
+Level      Core (um)        Utilization  Worst slack   Total slack
+=========  ===============  ===========  ============  ===========
+ope_part   145.2 x 170.9    52%          +8.6 ps       0 ps
+ope_top    625.5 x 313.2    66%          -136.9 ps     -16,097 ps
+=========  ===============  ===========  ============  ===========
+
+At the top, the widest misses are test paths that cross half the die between
+the test pins at the centre of the south edge and the far partitions
+(``scan_en``, the partitions' scan inputs and outputs, up to 137 ps). The
+feeders miss their first spine stage by up to 100 ps, and the drain's packet
+state misses the output FIFO's write data by up to 52 ps at over 400
+registers, because one cycle must now reach the byte slices at both ends of
+the edge. A register stage for the write data near each half of the FIFO band
+would take that wire out of the cycle.

@@ -15,6 +15,10 @@ TARGETS = {
 MAX_SLVT_SHARE = 0.28
 TAP_REACH_UM = 30.0
 MACRO_ORIENTS = {"N", "FN"}
+PAIRED_MACROS = {"ope_part": ("fakeregfile_128x64", "outline_min_channel"),
+                 "ope_top": ("fakeram_256x128", "outline_sram_channel")}
+TOP_ASPECT = (1.8, 2.2)
+REGION_SHARE = 0.9
 SOUTH_EDGE_UM = 1.0
 MAX_CHANNEL_UM = 12.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -37,17 +41,24 @@ def read_lefs(paths):
     macros = {}
     for path in paths:
         name = None
+        pin = None
         for line in pathlib.Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": "", "size": (0.0, 0.0)}
+                macros[name] = {"class": "", "size": (0.0, 0.0), "pin_x": []}
             elif name and words[0] == "CLASS" and not macros[name]["class"]:
                 macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and pin not in ("VDD", "VSS") and words[0] == "RECT":
+                macros[name]["pin_x"] += [float(words[1]), float(words[3])]
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
     return macros
@@ -276,6 +287,98 @@ def check_chains(misses, design, settings, block, macros):
                  + (f", also drives {bad[0]}" if bad else ""))
 
 
+def pin_edges(item, macros):
+    """West and east x of a macro, and the side that its signal pins are on."""
+    macro = macros[item["master"]]
+    width = macro["size"][0]
+    west = max(macro["pin_x"]) < width / 2
+    if item["orient"] == "FN":
+        west = not west
+    return item["x"], item["x"] + width, "west" if west else "east"
+
+
+def check_pairs(misses, design, settings, block, macros, blocks):
+    master, setting = PAIRED_MACROS[block]
+    channel = float(settings[setting])
+    paired = {name: item for name, item in blocks.items() if item["master"] == master}
+    height = macros[master]["size"][1]
+    lonely = []
+    for name, item in paired.items():
+        west, east, side = pin_edges(item, macros)
+        partner = None
+        for other, other_item in paired.items():
+            other_west, other_east, other_side = pin_edges(other_item, macros)
+            if other == name or abs(other_item["y"] - item["y"]) > height / 2:
+                continue
+            if side == "east" and other_side == "west" and other_west - east >= channel - 0.01:
+                partner = other
+            if side == "west" and other_side == "east" and west - other_east >= channel - 0.01:
+                partner = other
+        if partner is None:
+            lonely.append(name.replace("\\", ""))
+    misses.check("macro pairs", bool(paired) and not lonely,
+                 f"{len(lonely)} of {len(paired)} {master} without a partner facing it across {channel} um"
+                 + (f", such as {lonely[0]}" if lonely else ""))
+    return paired
+
+
+def share_inside(points, box):
+    inside = sum(1 for x, y in points if box[0] <= x <= box[2] and box[1] <= y <= box[3])
+    return inside / len(points) if points else 0.0
+
+
+def check_bank_channels(misses, design, macros, core, banks):
+    """Banks along the north edge, and each bank's registers in the channel that its pins face."""
+    height = max(macros[item["master"]]["size"][1] for item in banks.values())
+    top = max(item["y"] for item in banks.values()) + height
+    misses.check("bank field", abs(top - core[3]) < 0.3 and min(item["y"] for item in banks.values()) > (core[1] + core[3]) / 2,
+                 f"banks from {min(item['y'] for item in banks.values()):.2f} to {top:.2f} um, core top {core[3]:.2f} um")
+    edges = sorted(pin_edges(item, macros) for item in banks.values())
+    worst = (1.0, "")
+    for name, item in banks.items():
+        index = re.search(r"gen_bank\\?\[(\d+)\\?\]", name).group(1)
+        west, east, side = pin_edges(item, macros)
+        if side == "east":
+            facing = min((e[0] for e in edges if e[0] >= east - 0.01 and e[2] == "west"), default=core[2])
+            box = (east, core[1], facing, core[3])
+        else:
+            facing = max((e[1] for e in edges if e[1] <= west + 0.01 and e[2] == "east"), default=core[0])
+            box = (facing, core[1], west, core[3])
+        prefix = f"gen_bank[{index}]."
+        points = [(c["x"], c["y"]) for n, c in design["components"].items()
+                  if n.replace("\\", "").startswith(prefix) and macros[c["master"]]["class"].startswith("CORE")]
+        share = share_inside(points, box)
+        worst = min(worst, (share, f"gen_bank[{index}]"))
+    misses.check("pipeline channels", worst[0] >= REGION_SHARE,
+                 f"at least {100 * worst[0]:.0f}% of each bank's registers in the channel that its pins face"
+                 + (f" (fewest: {worst[1]})" if worst[1] else ""))
+
+
+def check_fifo_slices(misses, design, settings, core):
+    """Each byte slice of the stream FIFOs over its own pins, in the south band."""
+    pins = design["pins"]
+    xs = sorted(pin["x"] for name, pin in pins.items() if pin["x"] is not None and name not in ("VDD", "VSS"))
+    pitch = min(b - a for a, b in zip(xs, xs[1:]) if b > a)
+    band_top = core[1] + float(settings["outline_fifo_band"])
+    slices = defaultdict(list)
+    for name, item in design["components"].items():
+        match = re.match(r"u_stream\.u_(?:input|output)_fifo\.g_row\[\d+\]\.row_q\[(\d+)\]", name.replace("\\", ""))
+        if match:
+            bit = int(match.group(1))
+            slices[bit // 8 if bit < 512 else "last"].append((item["x"], item["y"]))
+    worst = (1.0, "")
+    for key, points in slices.items():
+        if key == "last":
+            ends = sorted(pins[name]["x"] for name in ("in_last", "out_last"))
+        else:
+            ends = [pins[f"in_data[{8 * key}]"]["x"], pins[f"out_data[{8 * key + 7}]"]["x"]]
+        box = (ends[0] - pitch, core[1], ends[1] + pitch, band_top)
+        worst = min(worst, (share_inside(points, box), f"slice {key}"))
+    misses.check("FIFO slices", len(slices) == 65 and worst[0] >= REGION_SHARE,
+                 f"{len(slices)} slices, at least {100 * worst[0]:.0f}% of each over its pins in the south band"
+                 + (f" (fewest: {worst[1]})" if worst[1] else ""))
+
+
 def check_taps(misses, design, macros):
     taps = defaultdict(list)
     for item in design["components"].values():
@@ -314,6 +417,7 @@ def main():
     macros = read_lefs(args.lefs)
     design = read_def(args.build / f"{args.stage}.def")
     settings = read_settings(args.flow / args.block / "setup.tcl")
+    settings.update(read_settings(args.flow / args.block / "outline.tcl"))
     misses = Misses()
 
     components = design["components"]
@@ -375,6 +479,15 @@ def main():
         row = len({round(box[1], 3) for box in boxes}) == 1
         misses.check("partition row", order == [f"u_part{i}" for i in range(4)] and row and max(gaps) <= MAX_CHANNEL_UM,
                      f"{' '.join(order)} west to east, channels {min(gaps):.2f}..{max(gaps):.2f} um")
+
+    paired = check_pairs(misses, design, settings, args.block, macros, blocks)
+    if args.block == "ope_part" and paired:
+        check_bank_channels(misses, design, macros, core, paired)
+    if args.block == "ope_top":
+        aspect = (core[2] - core[0]) / (core[3] - core[1])
+        misses.check("aspect", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1],
+                     f"{aspect:.2f} wide to high (range {TOP_ASPECT[0]}..{TOP_ASPECT[1]})")
+        check_fifo_slices(misses, design, settings, core)
 
     die = design["die"]
     pins = design["pins"]

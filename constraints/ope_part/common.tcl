@@ -62,11 +62,11 @@ set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max $port_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 
-# The flow times scan_en at the functional period, where its real budget is
-# the shift mode's at 10 ns. Its delay is taken as 0 there, so the enable tree
-# is built but not held to a budget that no mode has.
+# The flow times scan_en at the functional period, where its only budget is
+# the shift mode's at 10 ns. Its setup paths are left out of the flow, which
+# still builds its tree and repairs its hold.
 if {$ope_mode eq "flow"} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

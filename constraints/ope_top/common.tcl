@@ -74,11 +74,11 @@ set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max $port_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 
-# The flow times scan_en at the functional period, where its real budget is
-# the shift mode's at 10 ns. Its delay is taken as 0 there, so the enable tree
-# is built but not held to a budget that no mode has.
+# The flow times scan_en at the functional period, where its only budget is
+# the shift mode's at 10 ns. Its setup paths are left out of the flow, which
+# still builds its tree and repairs its hold.
 if {$ope_mode eq "flow"} {
-  set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay {*}$core_outside -max $port_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in

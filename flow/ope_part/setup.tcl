@@ -9,6 +9,10 @@ set place_density 0.65
 set max_fanout 24
 set setup_repair_margin 0.0
 
+# The channel regions hold only the banks' registers, so they are released
+# after the first placement to let the logic between those registers in.
+set region_release first
+
 set scan_enable_port scan_en
 set scan_in_bus scan_in
 set scan_out_bus scan_out

@@ -27,7 +27,8 @@ set core_height [snap [expr {$part_height + $outline_spine + $outline_feeder_ban
 set margin $outline_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: core %.2f x %.2f um, partitions %.2f x %.2f um" $core_width $core_height $part_width $part_height]
+puts [format "outline: core %.2f x %.2f um, aspect %.2f, partitions %.2f x %.2f um" \
+  $core_width $core_height [expr {$die_width / $die_height}] $part_width $part_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -102,6 +103,7 @@ set first [expr {0.012 + [snap [expr {($die_width - $pitch * ([llength $pins] - 
 set x $first
 foreach pin $pins {
   place_pin -pin_name $pin -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+  set pin_x($pin) $x
   set x [expr {$x + $pitch}]
 }
 
@@ -146,6 +148,35 @@ pdngen
 # The swapped flops are new instances, so their supply pins are joined again.
 scan_swap $scan_enable_port $scan_exclude
 global_connect
+
+# FIFO BYTE SLICES
+# The storage of both stream FIFOs is cut into byte slices, each in the south
+# band over its sixteen pins (in_data and out_data of one byte side by side),
+# and the last-beat bits over in_last and out_last. Each region covers only
+# part of its pins' span, because the placer keeps other cells out of it and
+# the port buffers and read multiplexers need the gaps between slices.
+set band_top [expr {$margin + [snap $outline_fifo_band $row_height]}]
+set core_right [expr {$margin + $core_width}]
+set slice_insts [dict create]
+foreach inst [$block_db getInsts] {
+  if {[regexp {^u_stream\.u_(?:input|output)_fifo\.g_row\\?\[\d+\\?\]\.row_q\\?\[(\d+)\\?\]} \
+      [$inst getName] -> bit]} {
+    dict lappend slice_insts [expr {$bit < 512 ? $bit / 8 : "last"}] $inst
+  }
+}
+dict for {slice insts} $slice_insts {
+  if {$slice eq "last"} {
+    set ends [lsort -real [list $pin_x(in_last) $pin_x(out_last)]]
+  } else {
+    set ends [list $pin_x(in_data\[[expr {8 * $slice}]\]) $pin_x(out_data\[[expr {8 * $slice + 7}]\])]
+  }
+  set centre [expr {([lindex $ends 0] + [lindex $ends 1]) / 2}]
+  set half [expr {$outline_fifo_slice_share * ([lindex $ends 1] - [lindex $ends 0] + $pitch) / 2}]
+  set x1 [expr {max($core_left, $centre - $half)}]
+  set x2 [expr {min($core_right, $centre + $half)}]
+  region_create fifo_slice_$slice [list $x1 $margin $x2 $band_top] $insts
+}
+puts "fifo slices: [dict size $slice_insts] regions, [llength [join [dict values $slice_insts]]] registers"
 
 # TIE CELLS
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H

@@ -10,6 +10,10 @@ set max_fanout 24
 set setup_repair_margin 0.0
 set repin_after_placement 0
 
+# The FIFO slices are kept through timing-driven placement, which otherwise
+# pulls the storage back to the decoder and the drain.
+set region_release timing
+
 set scan_enable_port scan_en
 set scan_in_bus scan_in
 set scan_out_bus scan_out

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/region.tcl
 source $flow_dir/$block/setup.tcl
 
 load_netlist $::env(NETLIST) $top_module

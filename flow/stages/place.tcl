@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $flow_dir/lib/report.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/region.tcl
 source $flow_dir/$block/setup.tcl
 
 load_stage floorplan
@@ -11,6 +12,10 @@ file mkdir $build_dir/reports
 
 # FIRST PLACEMENT
 global_placement -skip_io -density $place_density
+
+if {$region_release eq "first"} {
+  puts "regions released: [region_release]"
+}
 
 # SCAN STITCH
 scan_stitch $scan_chains $scan_in_bus $scan_out_bus $scan_first_stage $build_dir/reports/scan_chains.txt
@@ -31,6 +36,9 @@ repair_design
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+if {$region_release eq "timing"} {
+  puts "regions released: [region_release]"
+}
 estimate_parasitics -placement
 repair_design
 
