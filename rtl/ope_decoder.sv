@@ -42,31 +42,55 @@ module ope_decoder
   endfunction
 
   // STAGE A: FIFO HEAD AND SLICE COUNTS
-  logic                   a_valid_q;
-  logic                   a_last_q;
-  logic [STREAM_BITS-1:0] a_data_q;
+  // Two slots take beats from the input FIFO on their own registered state, so
+  // the late advance of stage B never reaches the FIFO's read pointer or the
+  // slot enables, which lie along the whole FIFO band.
+  logic [1:0]             a_slot_valid_q;
+  logic [STREAM_BITS:0]   a_slot_q [2];        // last and data
+  logic                   a_head_q;
+  logic                   a_tail_q;
+  logic                   a_valid;
+  logic                   a_last;
+  logic [STREAM_BITS-1:0] a_data;
   logic                   a_advance;
   logic [SLICES-1:0][4:0] a_counts;
 
-  assign beat_take = rst_n && beat_valid && (!a_valid_q || a_advance);
+  assign beat_take = rst_n && beat_valid && !a_slot_valid_q[a_tail_q];
+  assign a_valid = a_slot_valid_q[a_head_q];
+  assign {a_last, a_data} = a_slot_q[a_head_q];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      a_valid_q <= 1'b0;
-    end else if (!a_valid_q || a_advance) begin
-      a_valid_q <= beat_valid;
+      a_slot_valid_q <= 2'b00;
+      a_head_q       <= 1'b0;
+      a_tail_q       <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (beat_take && a_tail_q == 1'(slot)) begin
+          a_slot_valid_q[slot] <= 1'b1;
+        end else if (a_advance && a_head_q == 1'(slot)) begin
+          a_slot_valid_q[slot] <= 1'b0;
+        end
+      end
+      if (beat_take) begin
+        a_tail_q <= !a_tail_q;
+      end
+      if (a_advance) begin
+        a_head_q <= !a_head_q;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (beat_take) begin
-      a_last_q <= beat_last;
-      a_data_q <= beat_data;
+    for (int slot = 0; slot < 2; slot++) begin
+      if (beat_take && a_tail_q == 1'(slot)) begin
+        a_slot_q[slot] <= {beat_last, beat_data};
+      end
     end
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    assign a_counts[slice] = count_ones(a_data_q[128 + 16 * slice +: 16]);
+    assign a_counts[slice] = count_ones(a_data[128 + 16 * slice +: 16]);
   end
 
   // STAGE B: PACKET RULES
@@ -76,20 +100,20 @@ module ope_decoder
   logic [SLICES-1:0][4:0] b_counts_q;
   logic                   b_advance;
 
-  assign a_advance = a_valid_q && (!b_valid_q || b_advance);
+  assign a_advance = a_valid && (!b_valid_q || b_advance);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       b_valid_q <= 1'b0;
     end else if (!b_valid_q || b_advance) begin
-      b_valid_q <= a_valid_q;
+      b_valid_q <= a_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (a_advance) begin
-      b_last_q   <= a_last_q;
-      b_data_q   <= a_data_q;
+      b_last_q   <= a_last;
+      b_data_q   <= a_data;
       b_counts_q <= a_counts;
     end
   end

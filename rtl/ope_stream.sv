@@ -179,8 +179,32 @@ module ope_stream
     .read_data        ({beat_last, beat_data})
   );
 
+  // OUTPUT WRITE STAGE
+  // The drain sits between the SRAMs and the spine, and the output FIFO's
+  // slices span the south edge, so a beat is registered once on its way. The
+  // drain may write when the FIFO still has room after the staged beat.
+  logic                   stage_valid_q;
+  logic [STREAM_BITS:0]   stage_beat_q;
+  logic                   output_ready;
+  logic                   output_ready_next;
+
+  assign result_ready = stage_valid_q ? output_ready_next : output_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || hold_core) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= result_write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (result_write) begin
+      stage_beat_q <= {result_last, result_data};
+    end
+  end
+
   // OUTPUT FIFO
-  logic unused_output_ready_next;
 
   ope_async_fifo #(
     .WIDTH        (BEAT_BITS),
@@ -189,10 +213,10 @@ module ope_stream
     .scan_en          (scan_en),
     .write_clk        (clk_core),
     .write_clear      (hold_core),
-    .write_enable     (result_write),
-    .write_data       ({result_last, result_data}),
-    .write_ready      (result_ready),
-    .write_ready_next (unused_output_ready_next),
+    .write_enable     (stage_valid_q),
+    .write_data       (stage_beat_q),
+    .write_ready      (output_ready),
+    .write_ready_next (output_ready_next),
     .read_clk         (clk_fab),
     .read_clear       (!fabric_rst_n || fabric_pointer_clear),
     .read_enable      (output_read),
