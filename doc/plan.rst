@@ -105,6 +105,8 @@ Distribution
 Spine
   Two register stages from each feeder to its partition's ports and two back,
   the same for all four partitions, plus the registers inside the partition.
+  Each feeder forms a beat over two cycles (the chunk, then the bit within it)
+  and holds it in its own output register ahead of the spine.
 
 Root clock gates
   One ``ope_clock_gate`` a partition, placed at the partition's clock pin. Its

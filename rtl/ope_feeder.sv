@@ -79,16 +79,22 @@ module ope_feeder
   send_state_t send_state_q;
   logic        half_q;
   logic        ready_q;
+  logic        beat_cfg_q;
+  logic        beat_act_q;
+  logic        beat_wgt_q;
 
   // CLOCK GATE
-  // The feeder clock runs while a half is in work and for each event that
-  // changes an idle feeder: a new half, a returned credit or a change of
-  // sts_ready.
+  // The feeder clock runs while a half is in work or a beat is in the beat
+  // register, and for each event that changes an idle feeder: a new half, a
+  // returned credit or a change of sts_ready.
   logic clk_feeder;
   logic clock_enable;
 
   assign clock_enable = !rst_n
                       || half_state_q != HALF_WAIT
+                      || beat_cfg_q
+                      || beat_act_q
+                      || beat_wgt_q
                       || half_available[half_q]
                       || link_cfg_credit
                       || link_act_credit
@@ -652,6 +658,46 @@ module ope_feeder
     end
   end
 
+  // BEAT REGISTER
+  // A beat leaves the feeder one cycle after it is sent. The rank select
+  // finds the chunk in the cycle of the send and the bit in the chunk in the
+  // next, so that no select path ends at the spine. Credits are still counted
+  // at the send.
+  localparam int VALUE_LANES = LANES > ACT_ENTRIES ? LANES : ACT_ENTRIES;
+
+  logic                              beat_last_q;
+  logic                              beat_end_q;
+  logic [ACT_ENTRIES-1:0]            act_enable_q;
+  logic [LANES-1:0]                  wgt_enable_q;
+  logic [VALUE_LANES-1:0][15:0]      value_q;
+
+  always_ff @(posedge clk_feeder) begin
+    if (!rst_n) begin
+      beat_cfg_q <= 1'b0;
+      beat_act_q <= 1'b0;
+      beat_wgt_q <= 1'b0;
+    end else begin
+      beat_cfg_q <= send_cfg;
+      beat_act_q <= send_act || send_end;
+      beat_wgt_q <= send_wgt;
+    end
+  end
+
+  always_ff @(posedge clk_feeder) begin
+    if (send_act || send_wgt || send_end) begin
+      beat_last_q <= beat_last && !send_end;
+      beat_end_q <= send_end;
+    end
+  end
+
+  for (genvar j = 0; j < VALUE_LANES; j++) begin : gen_value_lane
+    always_ff @(posedge clk_feeder) begin
+      if (send_act || send_wgt) begin
+        value_q[j] <= window_values[32'(offset_q) + 32'(j)];
+      end
+    end
+  end
+
   // ACTIVATION BEAT
   // Entry j of beat b is the activation of rank 4 b + j in the slice.
   for (genvar j = 0; j < ACT_ENTRIES; j++) begin : gen_act_lane
@@ -660,20 +706,28 @@ module ope_feeder
     ope_prefix_sum #(
       .WIDTH (PART_ROWS)
     ) u_select (
+      .clk       (clk_feeder),
+      .load      (send_act),
       .bits      (act_bits_q),
       .chunk_end (act_chunk_end),
       .rank      (6'({beat_q[2:0], 2'(j)})),
       .index     (row)
     );
 
-    assign act_enable[j] = !send_end && 6'(j) < act_remaining_q;
-    assign act_row[ROW_BITS*j +: ROW_BITS] = act_enable[j] ? row : '0;
-    assign act_value[16*j +: 16] = act_enable[j] ? window_values[32'(offset_q) + 32'(j)] : 16'd0;
+    always_ff @(posedge clk_feeder) begin
+      if (send_act || send_end) begin
+        act_enable_q[j] <= !send_end && 6'(j) < act_remaining_q;
+      end
+    end
+
+    assign act_enable[j] = act_enable_q[j];
+    assign act_row[ROW_BITS*j +: ROW_BITS] = act_enable_q[j] ? row : '0;
+    assign act_value[16*j +: 16] = act_enable_q[j] ? value_q[j] : 16'd0;
   end
 
-  assign act_valid = send_act || send_end;
-  assign act_last = send_act && beat_last;
-  assign act_end = send_end;
+  assign act_valid = beat_act_q;
+  assign act_last = beat_act_q && beat_last_q;
+  assign act_end = beat_act_q && beat_end_q;
 
   // WEIGHT BEAT
   for (genvar j = 0; j < LANES; j++) begin : gen_wgt_lane
@@ -682,22 +736,32 @@ module ope_feeder
     ope_prefix_sum #(
       .WIDTH (WEIGHT_WIDTH)
     ) u_select (
+      .clk       (clk_feeder),
+      .load      (send_wgt),
       .bits      (wgt_bits_q),
       .chunk_end (wgt_chunk_end),
       .rank      (WGT_RANK_BITS'(beat_q * 5'(LANES) + 5'(j))),
       .index     (column)
     );
 
-    assign wgt_enable[j] = 8'(j) < wgt_remaining_q;
-    assign wgt_column[COLUMN_BITS*j +: COLUMN_BITS] = wgt_enable[j] ? COLUMN_BITS'(column) : '0;
-    assign wgt_value[16*j +: 16] = wgt_enable[j] ? window_values[32'(offset_q) + 32'(j)] : 16'd0;
+    always_ff @(posedge clk_feeder) begin
+      if (send_wgt) begin
+        wgt_enable_q[j] <= 8'(j) < wgt_remaining_q;
+      end
+    end
+
+    assign wgt_enable[j] = wgt_enable_q[j];
+    assign wgt_column[COLUMN_BITS*j +: COLUMN_BITS] = wgt_enable_q[j] ? COLUMN_BITS'(column) : '0;
+    assign wgt_value[16*j +: 16] = wgt_enable_q[j] ? value_q[j] : 16'd0;
   end
 
-  assign wgt_valid = send_wgt;
-  assign wgt_last = send_wgt && beat_last;
+  assign wgt_valid = beat_wgt_q;
+  assign wgt_last = beat_wgt_q && beat_last_q;
 
   // CONFIGURATION
-  assign cfg_valid = send_cfg;
+  // The tile configuration holds until the next half starts, well after its
+  // beat has left the beat register.
+  assign cfg_valid = beat_cfg_q;
   assign cfg_negate = negate_q;
   assign cfg_relu = relu_q;
 

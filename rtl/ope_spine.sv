@@ -141,13 +141,17 @@ module ope_spine
 
   // ROOT GATE ENABLE
   // A beat in the first stage reaches the partition port in the next cycle.
-  // The hold covers the round trip until the partition's sts_busy is seen
-  // here. The enable also stays high until sts_ready is seen, so that the
-  // bank clear after a reset always has its clock.
+  // The feeder's output is a register too, and a beat there also enables the
+  // gate, one cycle before it is needed. The hold covers the round trip until
+  // the partition's sts_busy is seen here. The enable also stays high until
+  // sts_ready is seen, so that the bank clear after a reset always has its
+  // clock.
   logic [3:0] hold_q;
+  logic       feeder_beat;
   logic       first_stage_beat;
   logic       last_stage_beat;
 
+  assign feeder_beat = feed_cfg_valid || feed_act_valid || feed_wgt_valid;
   assign first_stage_beat = cfg_valid_q[0] || act_valid_q[0] || wgt_valid_q[0];
   assign last_stage_beat = cfg_valid_q[1] || act_valid_q[1] || wgt_valid_q[1];
 
@@ -164,6 +168,7 @@ module ope_spine
   assign root_enable = !rst_n
                     || !reset_q[0]
                     || !reset_q[1]
+                    || feeder_beat
                     || first_stage_beat
                     || last_stage_beat
                     || hold_q != '0
