@@ -248,7 +248,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci test-model test-primitives test-bench function-part function-top mutants-part mutants-top
-.PHONY: early-part early-top check-part-slack check-top-slack signoff-part signoff-top
+.PHONY: early-part early-top check-part-slack check-top-slack ci-layout
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_ope_model.py
@@ -280,4 +280,9 @@ check-part-slack: $(PART)/place.odb
 check-top-slack: $(TOP)/place.odb
 	$(PYTHON) scripts/check_slack.py --block ope_top --stage place --report $(TOP)/reports/place.txt
 
-ci: test-model test-primitives function-part function-top flow check early-part early-top check-part-slack check-top-slack
+# The mutants of both levels and the layout run side by side after the
+# function checks, which are quick and fail first when the RTL is broken.
+ci: test-model test-primitives function-part function-top
+	$(MAKE) -j 3 mutants-part mutants-top ci-layout
+
+ci-layout: flow check early-part early-top check-part-slack check-top-slack
