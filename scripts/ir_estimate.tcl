@@ -16,7 +16,9 @@ read_constraints
 global_connect
 
 # The platform gives M8 and M9 no resistance, which stops the analysis.
-# They get the extraction rules' figures.
+# They get the extraction rules' figures, which like the platform's other
+# layers are kilohms per micron of a default-width wire (0.34 and 0.36 ohm
+# a square).
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -53,15 +55,63 @@ if {[info exists ::env(IR_PART_REPORT)] && $::env(IR_PART_REPORT) ne ""} {
 # clock at its own rate. The result is scaled by the load factor cell by cell.
 set_power_activity -global -activity $activity
 set scene [sta::cmd_scene]
+set block_db [ord::get_db_block]
+
+# CLOCK NETS WITHOUT A TREE
+# Before the tree is built, a clock gate drives every clock pin behind it
+# alone, and a root gate at the top drives a partition's whole clock pin. Its
+# switching power is moved to the sinks of its clock net, where the tree's
+# buffers will draw it. Left on the gate, over a milliwatt lands on one cell's
+# M1 rails and the drop there says nothing about the grid.
+set sink_mw [dict create]
+set driver_mw [dict create]
+set moved_mw 0.0
+set moved_nets 0
+if {$stage in {floorplan place}} {
+  foreach sta_net [sta::find_all_clk_nets] {
+    set net_name [get_full_name $sta_net]
+    set net [$block_db findNet $net_name]
+    if {$net == "NULL"} {
+      error "ir: clock net $net_name not in the database"
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0 || [dict exists $driver_mw $driver]} {
+      continue
+    }
+    set sta_driver [sta::find_instance $driver]
+    set mw [expr {1e3 * $load_factor * [lindex [sta::instance_power $sta_driver $scene] 1]}]
+    dict set driver_mw $driver $mw
+    foreach sink $sinks {
+      set share [expr {$mw / [llength $sinks]}]
+      if {[dict exists $sink_mw $sink]} {
+        set share [expr {$share + [dict get $sink_mw $sink]}]
+      }
+      dict set sink_mw $sink $share
+    }
+    set moved_mw [expr {$moved_mw + $mw}]
+    incr moved_nets
+  }
+}
+
 set cell_mw 0.0
 set macros_mw 0.0
 set cells 0
-set block_db [ord::get_db_block]
 foreach inst [$block_db getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[dict exists $macro_mw $master]} {
     set mw [dict get $macro_mw $master]
+    if {[dict exists $sink_mw $name]} {
+      set mw [expr {$mw + [dict get $sink_mw $name]}]
+    }
     set macros_mw [expr {$macros_mw + $mw}]
   } else {
     set sta_inst [sta::find_instance $name]
@@ -69,6 +119,12 @@ foreach inst [$block_db getInsts] {
       continue
     }
     set mw [expr {1e3 * $load_factor * [lindex [sta::instance_power $sta_inst $scene] 3]}]
+    if {[dict exists $driver_mw $name]} {
+      set mw [expr {$mw - [dict get $driver_mw $name]}]
+    }
+    if {[dict exists $sink_mw $name]} {
+      set mw [expr {$mw + [dict get $sink_mw $name]}]
+    }
     if {$mw <= 0.0} {
       continue
     }
@@ -180,6 +236,7 @@ puts $report [format "block %s stage %s corner %s supply_v %.3f load_factor %.2f
   $block $stage $main_corner $supply $load_factor $activity $limit_pct $cell_mw $macros_mw $total_mw]
 puts $report "sources: $source_text"
 puts $report "cells with power: $cells"
+puts $report [format "clock power moved from drivers to sinks: %.3f mW on %d nets" $moved_mw $moved_nets]
 puts $report [format "%-5s %10s %9s %9s %8s  %s" rail drop_mv drop_pct limit_pct pins result]
 set summary {}
 foreach {net drop pins} $results {
