@@ -20,6 +20,9 @@ MINUS_INFINITY = 0xFF80
 TWO_POW_12 = 0x4580
 TWO_POW_127 = 0x7F00
 TWO_POW_MINUS_63 = 0x2000
+TWO_POW_63 = 0x5F00
+TWO_POW_64 = 0x5F80
+TWO_POW_MINUS_64 = 0x1F80
 
 # beats taken by the engine after a lone core reset, before in_ready falls
 RESET_WINDOW = 4
@@ -83,10 +86,66 @@ def workload():
     return run
 
 
+# STAGING HALVES
+
+STAGE_ROWS = 256
+SAFE_HEADER_ROW = STAGE_ROWS - 10
+PACKET_ROWS_MAX = 5
+
+# header row and ACT ones of each step that meets the end of a half
+STAGE_PROBES = [(249, 33), (249, 34), (250, 128), (249, 128), (248, 33)]
+
+
+def operand_rows(ones):
+    return 1 + (ones + 31) // 32
+
+
+def spread_rows(count):
+    return [32 * (index % om.PARTITIONS) + index // om.PARTITIONS for index in range(count)]
+
+
+def sized_step(generator, act_ones, wgt_ones):
+    activations = {row: random_value(generator) for row in spread_rows(act_ones)}
+    weights = {column: random_value(generator) for column in range(wgt_ones)}
+    return step(activations, weights)
+
+
+def staging_tile(generator, tile_id):
+    """Steps that bring an ACT header to a chosen row near the end of each staging half.
+
+    The tile must start in an empty half, and the partitions must stay busy while a half
+    fills, so that no half is sealed before it is full.
+    """
+    row = 0
+
+    def place(act_ones, wgt_ones):
+        nonlocal row
+        act_rows = operand_rows(act_ones)
+        if row > SAFE_HEADER_ROW and row + act_rows + PACKET_ROWS_MAX > STAGE_ROWS:
+            row = 0
+        row += act_rows + operand_rows(wgt_ones)
+
+    beats = om.encode_config(tile_id)
+    for target, ones in STAGE_PROBES:
+        if row > SAFE_HEADER_ROW:
+            place(16, 64)
+            beats += sized_step(generator, 16, 64)
+        short = (4 * (target - row)) % 5
+        for size in [5] * ((target - row - 4 * short) // 5) + [4] * short:
+            place(16, 64 if size == 5 else 32)
+            beats += sized_step(generator, 16, 64 if size == 5 else 32)
+        if row != target:
+            raise RuntimeError(f"staging probe at row {row}, not {target}")
+        place(ones, 128)
+        beats += sized_step(generator, ones, 128)
+    return beats + om.encode_end()
+
+
 def full_load():
     generator = random.Random(102)
     run = Run("full_load")
     run.add(random_tile(generator, 0x0201, 5, density=1.0))
+    run.add(staging_tile(generator, 0x0202))
     return run
 
 
@@ -229,7 +288,7 @@ CORNERS = [
     [(0x7F7F, 0x7F7F)],
     [(0xFF00, TWO)],
     [(0x7F7F, ONE)],
-    [(0x1F80, TWO_POW_MINUS_63)],
+    [(TWO_POW_MINUS_64, TWO_POW_MINUS_63)],
     [(0x9F80, TWO_POW_MINUS_63)],
     [(TWO_POW_MINUS_63, TWO_POW_MINUS_63)],
     [(ONE, ONE), (MINUS_ONE, ONE)],
@@ -245,6 +304,19 @@ CORNERS = [
     [(TWO_POW_127, 0x3FC0), (TWO_POW_127, 0x3FC0)],
     [(0xFF00, 0x3FC0), (TWO_POW_127, 0xBFC0)],
     [(MINUS_ONE, 0x4040)],
+    [(TWO_POW_64, TWO_POW_64)],
+    [(0xDF80, TWO_POW_64)],
+    [(TWO_POW_63, TWO_POW_64)],
+    [(0x5F7F, TWO_POW_64)],
+    [(0x5F40, 0x5FC0)],
+    [(0xDF40, 0x5FC0)],
+    [(0x5F40, 0x5F40)],
+    [(0x5F7F, 0x5FFF)],
+    [(0x1FFF, TWO_POW_MINUS_63)],
+    [(0x9FFF, TWO_POW_MINUS_63)],
+    [(0x1FC0, 0x2040)],
+    [(0x1FC0, 0x1FC0)],
+    [(0x9FC0, 0x1FC0)],
 ]
 
 
@@ -260,6 +332,24 @@ def corner_tile(tile_id, negate, relu):
             if index < len(products):
                 activations[rows[cell]], weights[columns[cell]] = products[index]
         beats += step(activations, weights)
+    return beats + om.encode_end()
+
+
+def power_of_two(exponent):
+    return (127 + exponent) << 7
+
+
+def cancellation_tile(tile_id):
+    """Rows whose sum cancels to every distance below the leading bit, in three steps."""
+    sequences = [[ONE, ONE], [TWO, MINUS_ONE]]
+    sequences += [[ONE, power_of_two(-shift), MINUS_ONE] for shift in range(1, 24)]
+    sequences += [[ONE, 0xBF80 | 1 << (7 - shift)] for shift in range(1, 8)]
+    sequences.append([TWO, 0xB400, 0xC000])
+    rows = [(37 * index + 3) % om.ROWS for index in range(len(sequences))]
+    beats = om.encode_config(tile_id)
+    for index in range(3):
+        activations = {row: values[index] for row, values in zip(rows, sequences) if index < len(values)}
+        beats += step(activations, {0: ONE, 5: MINUS_ONE, COLUMNS - 1: TWO_POW_12})
     return beats + om.encode_end()
 
 
@@ -311,6 +401,7 @@ def protocol():
     run.add(corner_tile(0x0710, False, False))
     run.add(corner_tile(0x0711, False, True))
     run.add(corner_tile(0x0712, True, False))
+    run.add(cancellation_tile(0x0713))
     return run
 
 

@@ -22,6 +22,8 @@ module ope_tb;
   localparam real DRIVE_NS = 0.1;     // inputs change this long after a clk_fab edge
   localparam real CUT_WAIT_NS = 3000.0;
   localparam int CUT_BEATS [3] = '{1, RESULT_DATA_BEATS / 3, RESULT_DATA_BEATS - 4};  // result beats taken before a lone reset
+  localparam int LONG_STALL_EVERY = 160;  // result beats taken between long out_ready stalls
+  localparam int LONG_STALL_CYCLES = 300;
 
   typedef enum int {RESET_CORE, RESET_FAB, RESET_BOTH} reset_kind_t;
   typedef enum int {CUT_NONE, CUT_WINDOW, CUT_HELD, CUT_CLOSE, CUT_QUIET} cut_state_t;
@@ -35,6 +37,7 @@ module ope_tb;
   logic         in_last = 1'b0;
   logic [511:0] in_data = '0;
   logic         out_ready = 1'b1;
+  logic         scan_mode = 1'b0;
   wire          in_ready;
   wire          out_valid;
   wire          out_last;
@@ -55,7 +58,7 @@ module ope_tb;
     .out_last   (out_last),
     .out_data   (out_data),
     .scan_en    (1'b0),
-    .scan_mode  (1'b0),
+    .scan_mode  (scan_mode),
     .scan_in    ({SCAN_CHAINS{1'b0}}),
     .scan_out   (scan_out)
   );
@@ -72,6 +75,7 @@ module ope_tb;
   bit          backpressure = 1'b0;
   bit          measure_throughput = 1'b0;
   bit          idle_pause = 1'b0;
+  bit          test_mode_reset = 1'b0;
 
   // CASE FILES
   logic [519:0] in_mem [IN_DEPTH];
@@ -234,6 +238,7 @@ module ope_tb;
     backpressure = (test_name == "backpressure");
     measure_throughput = (test_name == "workload");
     idle_pause = (test_name == "idle");
+    test_mode_reset = (test_name == "reset_fab");
     $display("BENCH run %s, seed %0d, clk_core %0d ps, clk_fab %0d ps from %0d ps, L = %0d",
              test_name, seed, core_period_ps, FAB_PERIOD_PS, fab_phase_ps, WEIGHT_LANES);
   endtask
@@ -731,14 +736,23 @@ module ope_tb;
   endtask
 
   // OUTPUT READY
+  // Under backpressure, out_ready also stays low for several hundred cycles
+  // after every LONG_STALL_EVERY result beats, so that the result buffers of
+  // all partitions fill while they drain at once.
   task automatic drive_out_ready();
     int stall;
+    int next_long_stall;
     stall = 0;
+    next_long_stall = LONG_STALL_EVERY;
     forever begin
       @(posedge clk_fab);
       #(DRIVE_NS);
       if (backpressure) begin
-        if (stall > 0) begin
+        if (exp_index >= next_long_stall && stall == 0) begin
+          next_long_stall = exp_index + LONG_STALL_EVERY;
+          stall = LONG_STALL_CYCLES + int'(draw(RNG_OUTPUT) % 200);
+          out_ready = 1'b0;
+        end else if (stall > 0) begin
           stall--;
           out_ready = 1'b0;
         end else if (draw(RNG_OUTPUT) % 4 == 0) begin
@@ -809,6 +823,38 @@ module ope_tb;
     end
   endtask
 
+  // TEST MODE RESET
+  // With scan_mode at 1 the reset synchronizers are bypassed, so a fabric
+  // reset must still clear the handshake outputs without a clock edge.
+  // scan_mode returns to 0 before the release, so that the release passes
+  // the synchronizers as in functional use.
+  task automatic reset_in_test_mode();
+    #(DRIVE_NS);
+    step_off_edges();
+    scan_mode = 1'b1;
+    #(2.0 * FAB_PERIOD_PS / 1000.0);
+    step_off_edges();
+    in_block = 1'b1;
+    block_window = 0;
+    block_edges = 0;
+    block_released = 1'b0;
+    ready_late_reported = 1'b0;
+    fab_resets++;
+    cut = CUT_QUIET;
+    rst_fab_n = 1'b0;
+    $display("BENCH fabric reset with scan_mode at 1 at %0.3f ns", $realtime);
+    #(RESET_NS);
+    step_off_edges();
+    scan_mode = 1'b0;
+    #(FAB_PERIOD_PS / 2000.0);
+    step_off_edges();
+    rst_fab_n = 1'b1;
+    block_released = 1'b1;
+    release_time = $realtime;
+    while (in_block && $realtime - release_time < READY_LIMIT_NS + 2.0) @(posedge clk_fab);
+    repeat (QUIET_CYCLES) @(posedge clk_fab);
+  endtask
+
   // END OF RUN
   task automatic close_run();
     real cycles;
@@ -831,6 +877,7 @@ module ope_tb;
         $display("FIGURE sustained_peak_pct %0.2f", percent);
       end
     end
+    if (test_mode_reset) reset_in_test_mode();
     finish_run();
   endtask
 
