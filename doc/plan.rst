@@ -349,9 +349,10 @@ it safe.
    * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
      - Static test controls, held at their mode values. The flow holds only
        ``scan_mode``.
-   * - ``set_false_path -setup`` from ``scan_en``, in the flow only
-     - Its only budget is the shift mode's (4 ns of 10 ns), which sign-off
-       checks. The flow still builds its tree and repairs its hold.
+   * - ``set_false_path -setup`` from ``scan_en`` and ``scan_in``, in the
+       flow only
+     - Their only budget is the shift mode's (4 ns of 10 ns), which sign-off
+       checks. The flow still builds the enable tree and repairs hold.
 
 Top-level structure
 -------------------

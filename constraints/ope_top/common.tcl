@@ -74,11 +74,11 @@ set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max $port_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 
-# The flow times scan_en at the functional period, where its only budget is
-# the shift mode's at 10 ns. Its setup paths are left out of the flow, which
-# still builds its tree and repairs its hold.
+# The flow times scan_en and the scan inputs at the functional period, where
+# their only budget is the shift mode's at 10 ns. Their setup paths are left
+# out of the flow, which still builds the enable tree and repairs hold.
 if {$ope_mode eq "flow"} {
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }
 set_input_delay {*}$core_outside -max $port_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
