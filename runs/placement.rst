@@ -44,15 +44,38 @@ Start                                         End                        Slack
 * The scan outputs carry the last flop of a chain, which only the shift mode
   samples, so the other modes now keep only their hold check (see the plan's
   timing exceptions).
-* The feeder forms each beat from its beat counter through the rank select
-  and the value window in one cycle. That select is being split over two
-  stages.
+* The feeder formed each beat from its beat counter through the rank select
+  and the value window in one cycle. The select now spans two cycles, and
+  those paths have 36 ps to spare.
 * The reset path is the asynchronous fall of ``in_ready``. It is left to the
   placement of the reset synchronizer beside the handshake pins.
 
 The top's logic sat in the middle of the south band, with the far ends empty,
-although the pins span the whole edge (picture ``ope_top_place.png``). The FIFO
-slices are to be placed above their pins.
+although the pins span the whole edge. The floorplan now follows the data
+flow (see the plan, Floorplan): the partition holds its banks in two rows of
+four, the top is 2:1, and the FIFO storage is cut into byte slices held over
+their pins.
+
+Data-flow floorplan
+-------------------
+
+With the new floorplan, the two-cycle feeder select and the scan inputs left
+to the shift mode (runs P5 and T5, the CI flow of commit 84fd04d), the
+partition keeps 7.4 ps of slack and the top misses by 82.4 ps:
+
+=================================================  ===============================  ========
+Start                                              End                              Slack
+=================================================  ===============================  ========
+``u_decoder.b_counts_q``                           ``u_decoder.remaining_q``        -82.4
+``u_distribution.gen_link[3].u_feeder.data_q``     count unit ``sum_q``             -60.4
+``u_decoder.a_head_q``                             ``u_decoder.b_counts_q``         -55.8
+``u_stream.u_input_fifo.read_gray_q``              ``u_decoder.a_slot_q``           -55.0
+=================================================  ===============================  ========
+
+The input FIFO now spans the south edge, so its read select runs out along
+the band and the data back to the decoder in the middle. These paths are
+listed as pending and are being pipelined. The pictures ``ope_part_place.png``
+and ``ope_top_place.png`` show P5 and T5.
 
 Not checked in these runs: clock trees, routing, hold after the tree, IR drop
 on the real netlist.

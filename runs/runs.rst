@@ -86,3 +86,25 @@ come with routing, which no run has reached yet.
      - n/a
      - 535.7 x 344.8 um core, 70%
      - Placement trials
+   * - P5
+     - 84fd04d
+     - ope_part
+     - place
+     - +7.4
+     - 0
+     - 0.6
+     - n/a
+     - n/a
+     - 145.2 x 170.9 um core, 51%
+     - Placement trials
+   * - T5
+     - 84fd04d
+     - ope_top
+     - place
+     - -82.4
+     - -3,152
+     - 4.1
+     - n/a
+     - n/a
+     - 625.5 x 313.2 um core, 67%
+     - Placement trials
