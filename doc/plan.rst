@@ -440,7 +440,9 @@ The core area is then
 
     core = (1.12 x 1.15 x A + 2,247 um2) / (0.57 - 0.006)
 
-The current synthesis gives *A* = 9,111 um2, so the core is 24,791 um2.
+The synthesis of commit 09d69c8 gave *A* = 9,111 um2, so the core was 24,791 um2. The
+partition RTL of commit 9d525d6 is larger, and the same rule gives a core of
+149.5 x 179.0 um (run P5 of the runs table).
 
 The eight banks stand in two rows of four along the north edge. Columns 0 and
 2 are mirrored, so that each pair of columns has its pins on a shared channel,
@@ -491,21 +493,9 @@ buffers and read multiplexers need the gaps. The regions are kept through
 timing-driven placement, where the decoder and the drain pull hardest on the
 storage, and are removed before repair.
 
-The placement run of both levels at two lanes (``make flow`` from the current
-synthesis, setup at the slow corner after placement) gave these figures:
-
-=========  ===============  ===========  ============  ===========
-Level      Core (um)        Utilization  Worst slack   Total slack
-=========  ===============  ===========  ============  ===========
-ope_part   145.2 x 170.9    52%          +8.6 ps       0 ps
-ope_top    625.5 x 313.2    66%          -136.9 ps     -16,097 ps
-=========  ===============  ===========  ============  ===========
-
-At the top, the widest misses are test paths that cross half the die between
-the test pins at the centre of the south edge and the far partitions
-(``scan_en``, the partitions' scan inputs and outputs, up to 137 ps). The
-feeders miss their first spine stage by up to 100 ps, and the drain's packet
-state misses the output FIFO's write data by up to 52 ps at over 400
-registers, because one cycle must now reach the byte slices at both ends of
-the edge. A register stage for the write data near each half of the FIFO band
-would take that wire out of the cycle.
+The runs table in ``runs/`` gives the placed figures of each floorplan. The
+first run of this floorplan missed at the top mainly on test paths across half
+the die, now left to the shift mode, and on paths between the byte slices and
+the logic in the middle (the drain's writes into the output FIFO, the decoder's
+reads from the input FIFO). A register stage on each of those paths takes the
+wire out of the cycle.

@@ -95,7 +95,7 @@ come with routing, which no run has reached yet.
      - 0.6
      - n/a
      - n/a
-     - 145.2 x 170.9 um core, 51%
+     - 149.5 x 179.0 um core, 51%
      - Placement trials
    * - T5
      - 84fd04d
@@ -106,5 +106,5 @@ come with routing, which no run has reached yet.
      - 4.1
      - n/a
      - n/a
-     - 625.5 x 313.2 um core, 67%
+     - 642.8 x 321.3 um core, 67%
      - Placement trials
