@@ -1,0 +1,36 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input, and failed as
+it should. The bad inputs were made in scratch copies outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_slack.py``
+     - the placed partition of run P1 (-80.5 ps) with no pending row
+     - FAIL, exit 1; with a row, OPEN
+   * - ``scripts/check_floorplan.py``
+     - a top placement whose channels were 11.95 to 12.10 um, and the layout
+       of run T4 against the data-flow checks (macro pairs, aspect, FIFO
+       slices)
+     - FAIL on ``partition row`` and on each new check
+   * - ``tests/primitives/run.sh``
+     - the bank model's collision expected to return the old word
+     - FAIL in both simulators, exit 1
+   * - ``model/test_ope_model.py``
+     - the sum of 2^24, 1.0 and 2.0 expected as 0x4B800002
+     - one test failed, 37 passed
+   * - the testbench ``tb/ope_tb.sv``
+     - a port-only model of the engine, and a replay model with a corrupted
+       beat, a missing closing beat, ``in_ready`` falling at the fifth edge,
+       a held beat changing and ``in_ready`` rising too late
+     - every run failed on the port-only model, and each injected fault was
+       reported
+   * - the testbench, test-mode reset check
+     - the test-mode bypass of the fabric reset synchronizer removed
+     - run ``reset_fab`` failed
