@@ -1,4 +1,3 @@
-# Shared by the mode files, which set ope_mode to func, shift, capture or flow.
 source /opt/signoff/sdc.tcl
 
 # CLOCK
@@ -13,29 +12,8 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup $core_setup_margin [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# TEST CONTROLS
-# Each mode holds the test inputs at their mode values. The flow leaves
-# scan_en free, so that shift paths get hold repair too, and holds the static
-# scan_mode at 0, because its paths through the reset bypass exist in no mode.
-if {$ope_mode eq "flow"} {
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$ope_mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$ope_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_mode]
-} elseif {$ope_mode eq "capture"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_mode]
-}
-
-# DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-# The bank SRAM view is typical only, so it carries 10% instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64}]
+set typical_only_macros {fakeregfile_128x64}
+source constraints/modes.tcl
 
 # SPINE PORTS
 # The top's spine register and wire take 55% of the period, so every port

@@ -1,4 +1,3 @@
-# Shared by the mode files, which set ope_mode to func, shift, capture or flow.
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
@@ -19,29 +18,8 @@ set_clock_uncertainty -setup $core_setup_margin [get_clocks clk_core]
 set_clock_uncertainty -setup $fabric_setup_margin [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
 
-# TEST CONTROLS
-# Each mode holds the test inputs at their mode values. The flow leaves
-# scan_en free, so that shift paths get hold repair too, and holds the static
-# scan_mode at 0, because its paths through the reset bypass exist in no mode.
-if {$ope_mode eq "flow"} {
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$ope_mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
-} elseif {$ope_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_mode]
-} elseif {$ope_mode eq "capture"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 1 [get_ports scan_mode]
-}
-
-# DERATES
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-# The SRAM views are typical only, so they carry 10% instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128}]
+set typical_only_macros {fakeram_256x128}
+source constraints/modes.tcl
 
 # STREAM PORTS
 if {$ope_mode eq "shift"} {
