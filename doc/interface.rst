@@ -253,8 +253,8 @@ After a reset
 ~~~~~~~~~~~~~
 
 The engine clears every accumulator bank after each release, so ``in_ready``
-stays 0 for the time that takes. ``in_ready`` rises within 300 ns of the later
-release of the two resets. A beat offered in the first
+stays 0 for the time that takes, at least 128 ``clk_core`` cycles. ``in_ready``
+rises within 300 ns of the later release of the two resets. A beat offered in the first
 cycle after release simply waits. The first packet to be used must be a CONFIG.
 The configuration fields are 0 until then.
 

@@ -142,6 +142,7 @@ module ope_tb;
   realtime     release_time = 0.0;
   bit          ready_late_reported = 1'b0;
   realtime     worst_ready_ns = 0.0;
+  realtime     best_ready_ns = 0.0;
   cut_state_t  cut = CUT_QUIET;
   int          cut_edges = 0;
   int          fab_resets = 0;
@@ -548,8 +549,17 @@ module ope_tb;
           if (ready_rise_time - release_time > worst_ready_ns) begin
             worst_ready_ns = ready_rise_time - release_time;
           end
+          if (best_ready_ns == 0.0 || ready_rise_time - release_time < best_ready_ns) begin
+            best_ready_ns = ready_rise_time - release_time;
+          end
           if (ready_rise_time - release_time > READY_LIMIT_NS) begin
             fail($sformatf("in_ready rose %0.1f ns after the reset release", ready_rise_time - release_time));
+          end
+          // The clear writes one word of every bank a cycle, so in_ready
+          // cannot rise before all words have been written.
+          if (ready_rise_time - release_time < BANK_WORDS * core_period_ps / 1000.0) begin
+            fail($sformatf("in_ready rose %0.1f ns after the reset release, before %0d bank words can be cleared",
+                           ready_rise_time - release_time, BANK_WORDS));
           end
           if (cut == CUT_HELD || cut == CUT_CLOSE || cut == CUT_WINDOW) begin
             fail("in_ready rose before the cut result packet was closed");
@@ -865,8 +875,8 @@ module ope_tb;
       fail($sformatf("segment %0d: %0d result packets expected, %0d complete, %0d END packets taken by the rules",
                      segment, segment_packets[segment], packets_in_segment, ends_in_segment));
     end
-    $display("BENCH %0d input beats, %0d result beats, %0d resets, %0d with a result packet open, %0d closing beats, in_ready at most %0.1f ns after a release",
-             in_count, out_count, reset_count, open_at_reset, cut_packets, worst_ready_ns);
+    $display("BENCH %0d input beats, %0d result beats, %0d resets, %0d with a result packet open, %0d closing beats, in_ready %0.1f to %0.1f ns after a release",
+             in_count, out_count, reset_count, open_at_reset, cut_packets, best_ready_ns, worst_ready_ns);
     if (measure_throughput) begin
       if (first_operand_time < 0.0 || second_header_time < 0.0) begin
         fail("throughput window not closed: fewer than two results or no operand beat");
