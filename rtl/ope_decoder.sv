@@ -41,10 +41,21 @@ module ope_decoder
     return total;
   endfunction
 
+  // Sum and carry words of three addends
+  function automatic logic [15:0] compress(input logic [7:0] x, input logic [7:0] y, input logic [7:0] z);
+    logic [7:0] sum;
+    logic [7:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {sum, carry};
+  endfunction
+
   // STAGE A: FIFO HEAD AND SLICE COUNTS
   // Two slots take beats from the input FIFO on their own registered state, so
-  // the late advance of stage B never reaches the FIFO's read pointer or the
-  // slot enables, which lie along the whole FIFO band.
+  // the late advance of the later stages never reaches the FIFO's read pointer
+  // or the slot enables, which lie along the whole FIFO band. A free tail slot
+  // loads the FIFO head on every edge, whether or not it is valid, so that the
+  // FIFO's empty flag stays off those enables too.
   logic [1:0]             a_slot_valid_q;
   logic [STREAM_BITS:0]   a_slot_q [2];        // last and data
   logic                   a_head_q;
@@ -83,7 +94,7 @@ module ope_decoder
 
   always_ff @(posedge clk_core) begin
     for (int slot = 0; slot < 2; slot++) begin
-      if (beat_take && a_tail_q == 1'(slot)) begin
+      if (a_tail_q == 1'(slot) && !a_slot_valid_q[slot]) begin
         a_slot_q[slot] <= {beat_last, beat_data};
       end
     end
@@ -93,14 +104,22 @@ module ope_decoder
     assign a_counts[slice] = count_ones(a_data[128 + 16 * slice +: 16]);
   end
 
-  // STAGE B: PACKET RULES
+  // STAGE B: SLICE COUNTS
+  // The slice counts are reduced to a sum and a carry word here, and only
+  // stage C adds the two, because one adder of all eight counts does not fit
+  // a cycle.
   logic                   b_valid_q;
   logic                   b_last_q;
   logic [STREAM_BITS-1:0] b_data_q;
   logic [SLICES-1:0][4:0] b_counts_q;
   logic                   b_advance;
+  logic [7:0]             b_sum;
+  logic [7:0]             b_carry;
+  logic                   c_valid_q;
+  logic                   c_advance;
 
   assign a_advance = a_valid && (!b_valid_q || b_advance);
+  assign b_advance = b_valid_q && (!c_valid_q || c_advance);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -118,6 +137,57 @@ module ope_decoder
     end
   end
 
+  always_comb begin
+    logic [7:0] word [8];
+    logic [7:0] sum_1;
+    logic [7:0] carry_1;
+    logic [7:0] sum_2;
+    logic [7:0] carry_2;
+    logic [7:0] sum_3;
+    logic [7:0] carry_3;
+    logic [7:0] sum_4;
+    logic [7:0] carry_4;
+    logic [7:0] sum_5;
+    logic [7:0] carry_5;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      word[slice] = 8'(b_counts_q[slice]);
+    end
+
+    // Carry-save tree, eight words to two
+    {sum_1, carry_1} = compress(word[0], word[1], word[2]);
+    {sum_2, carry_2} = compress(word[3], word[4], word[5]);
+    {sum_3, carry_3} = compress(sum_1, carry_1, sum_2);
+    {sum_4, carry_4} = compress(carry_2, word[6], word[7]);
+    {sum_5, carry_5} = compress(sum_3, carry_3, sum_4);
+    {b_sum, b_carry} = compress(sum_5, carry_5, carry_4);
+  end
+
+  // STAGE C: PACKET RULES
+  logic                   c_last_q;
+  logic [STREAM_BITS-1:0] c_data_q;
+  logic [7:0]             c_sum_q;
+  logic [7:1]             c_carry_q;           // bit 0 is always clear
+  logic                   c_empty_q;           // bitmap without ones
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      c_valid_q <= 1'b0;
+    end else if (!c_valid_q || c_advance) begin
+      c_valid_q <= b_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (b_advance) begin
+      c_last_q  <= b_last_q;
+      c_data_q  <= b_data_q;
+      c_sum_q   <= b_sum;
+      c_carry_q <= b_carry[7:1];
+      c_empty_q <= b_data_q[255:128] == '0;
+    end
+  end
+
   // Header fields
   logic [3:0] header_type;
   logic       bitmap_empty;
@@ -127,19 +197,14 @@ module ope_decoder
   logic       is_wgt;
   logic       is_end;
 
-  assign header_type = b_data_q[3:0];
-  assign bitmap_empty = b_data_q[255:128] == '0;
+  assign header_type = c_data_q[3:0];
+  assign bitmap_empty = c_empty_q;
   assign is_config = header_type == TYPE_CONFIG;
   assign is_act = header_type == TYPE_ACT;
   assign is_wgt = header_type == TYPE_WGT;
   assign is_end = header_type == TYPE_END;
 
-  always_comb begin
-    bitmap_ones = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      bitmap_ones = bitmap_ones + 8'(b_counts_q[slice]);
-    end
-  end
+  assign bitmap_ones = c_sum_q + {c_carry_q, 1'b0};
 
   // Packet state
   logic       in_tile_q;
@@ -166,7 +231,7 @@ module ope_decoder
                       || (is_end && in_tile_q)
                       || (is_act && in_tile_q && !act_pending_q)
                       || (is_wgt && in_tile_q && act_pending_q);
-  assign header_length_ok = operand_packet ? b_last_q == bitmap_empty : b_last_q;
+  assign header_length_ok = operand_packet ? c_last_q == bitmap_empty : c_last_q;
   assign header_taken = header_wanted && header_length_ok;
 
   // A data beat is the expected last one when at most 32 values remain.
@@ -175,24 +240,24 @@ module ope_decoder
   logic packet_good;
 
   assign expected_last = remaining_q <= 8'd32;
-  assign packet_done = b_last_q || expected_last;
-  assign packet_good = b_last_q && expected_last;
+  assign packet_done = c_last_q || expected_last;
+  assign packet_good = c_last_q && expected_last;
 
   // Load stream
   logic descriptor_space;
   logic sending;
   logic end_stall;
 
-  assign sending = b_valid_q && (at_header_q ? header_taken : forwarding_q);
+  assign sending = c_valid_q && (at_header_q ? header_taken : forwarding_q);
   assign end_stall = at_header_q && is_end && !descriptor_space;
   assign load_valid = sending && !end_stall;
-  assign b_advance = b_valid_q && !(sending && (end_stall || !load_ready));
+  assign c_advance = c_valid_q && !(sending && (end_stall || !load_ready));
 
-  assign load_op = at_header_q ? b_data_q[2:0] : packet_op_q;
+  assign load_op = at_header_q ? c_data_q[2:0] : packet_op_q;
   assign load_first = at_header_q;
-  assign load_last = at_header_q ? b_last_q : packet_done;
-  assign load_abort = !at_header_q && (b_last_q != expected_last);
-  assign load_data = b_data_q;
+  assign load_last = at_header_q ? c_last_q : packet_done;
+  assign load_abort = !at_header_q && (c_last_q != expected_last);
+  assign load_data = c_data_q;
 
   // Step commit
   logic act_commit;
@@ -200,11 +265,11 @@ module ope_decoder
   logic config_commit;
   logic end_commit;
 
-  assign config_commit = b_advance && at_header_q && header_taken && is_config;
-  assign end_commit = b_advance && at_header_q && header_taken && is_end;
-  assign act_commit = b_advance && (at_header_q ? header_taken && is_act && b_last_q
+  assign config_commit = c_advance && at_header_q && header_taken && is_config;
+  assign end_commit = c_advance && at_header_q && header_taken && is_end;
+  assign act_commit = c_advance && (at_header_q ? header_taken && is_act && c_last_q
                                                 : forwarding_q && packet_good && packet_op_q == TYPE_ACT[2:0]);
-  assign step_commit = b_advance && (at_header_q ? header_taken && is_wgt && b_last_q
+  assign step_commit = c_advance && (at_header_q ? header_taken && is_wgt && c_last_q
                                                  : forwarding_q && packet_good && packet_op_q == TYPE_WGT[2:0]);
 
   always_ff @(posedge clk_core) begin
@@ -219,25 +284,25 @@ module ope_decoder
       steps_q       <= '0;
       negate_q      <= 1'b0;
       relu_q        <= 1'b0;
-    end else if (b_advance) begin
+    end else if (c_advance) begin
       if (at_header_q) begin
-        at_header_q  <= b_last_q;
-        forwarding_q <= header_taken && !b_last_q;
-        packet_op_q  <= b_data_q[2:0];
+        at_header_q  <= c_last_q;
+        forwarding_q <= header_taken && !c_last_q;
+        packet_op_q  <= c_data_q[2:0];
         remaining_q  <= bitmap_ones;
       end else if (forwarding_q) begin
-        at_header_q  <= b_last_q;
+        at_header_q  <= c_last_q;
         forwarding_q <= !packet_done;
         remaining_q  <= remaining_q - 8'd32;
       end else begin
-        at_header_q  <= b_last_q;
+        at_header_q  <= c_last_q;
       end
 
       if (config_commit) begin
         in_tile_q <= 1'b1;
-        tile_id_q <= b_data_q[31:16];
-        negate_q  <= b_data_q[32];
-        relu_q    <= b_data_q[33];
+        tile_id_q <= c_data_q[31:16];
+        negate_q  <= c_data_q[32];
+        relu_q    <= c_data_q[33];
         steps_q   <= '0;
       end
 

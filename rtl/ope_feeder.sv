@@ -222,6 +222,7 @@ module ope_feeder
   localparam int WGT_CHUNKS = WEIGHT_WIDTH / CHUNK_BITS;
   localparam int WGT_RANK_BITS = ceil_log2(WEIGHT_WIDTH + 1);
 
+  read_tag_t                  chunk_tag_q;
   read_tag_t                  count_tag_q;
   read_tag_t                  done_tag_q;
   logic [CHUNKS-1:0][5:0]     slice_end;
@@ -234,6 +235,7 @@ module ope_feeder
   ope_prefix_sum_count u_count (
     .clk       (clk_feeder),
     .load      (data_tag_q == TAG_ACT_HEADER || data_tag_q == TAG_WGT_HEADER),
+    .sum_load  (chunk_tag_q != TAG_NONE),
     .bits      (data_q),
     .slice_end (slice_end),
     .chunk_end (chunk_end)
@@ -241,10 +243,12 @@ module ope_feeder
 
   always_ff @(posedge clk_feeder) begin
     if (!rst_n) begin
+      chunk_tag_q <= TAG_NONE;
       count_tag_q <= TAG_NONE;
       done_tag_q <= TAG_NONE;
     end else begin
-      count_tag_q <= data_tag_q == TAG_WORD ? TAG_NONE : data_tag_q;
+      chunk_tag_q <= data_tag_q == TAG_WORD ? TAG_NONE : data_tag_q;
+      count_tag_q <= chunk_tag_q;
       done_tag_q <= count_tag_q;
     end
   end

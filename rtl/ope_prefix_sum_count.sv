@@ -1,10 +1,11 @@
-// Chunk popcounts of a header bitmap with their running sums, one register stage.
+// Chunk popcounts of a header bitmap with their running sums, two register stages.
 module ope_prefix_sum_count
   import ope_pkg::*;
   import ope_distribution_pkg::*;
 (
   input  logic                           clk,
-  input  logic                           load,
+  input  logic                           load,       // header word in bits
+  input  logic                           sum_load,   // the cycle after load
   input  logic [STAGE_WORD_BITS-1:0]     bits,
   output logic [STAGE_WORD_BITS/CHUNK_BITS-1:0][5:0] slice_end,  // ones from the slice start to the end of chunk i
   output logic [STAGE_WORD_BITS/CHUNK_BITS-1:0][7:0] chunk_end   // ones from bit 0 to the end of chunk i
@@ -14,8 +15,9 @@ module ope_prefix_sum_count
   localparam int SLICE_CHUNKS = PART_ROWS / CHUNK_BITS;
   localparam int SLICES = CHUNKS / SLICE_CHUNKS;
 
-  // STAGE 1: CHUNK POPCOUNTS AND SLICE SUMS
+  // STAGE 1: CHUNK POPCOUNTS
   logic [CHUNKS-1:0][3:0] chunk_count;
+  logic [CHUNKS-1:0][3:0] chunk_count_q;
 
   always_comb begin
     for (int i = 0; i < CHUNKS; i++) begin
@@ -26,6 +28,13 @@ module ope_prefix_sum_count
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (load) begin
+      chunk_count_q <= chunk_count;
+    end
+  end
+
+  // STAGE 2: SLICE SUMS
   // Each sum is only as wide as its largest value, so that no register bit
   // is constant.
   for (genvar i = 0; i < CHUNKS; i++) begin : gen_chunk
@@ -38,12 +47,12 @@ module ope_prefix_sum_count
     always_comb begin
       sum = '0;
       for (int k = 0; k <= POSITION; k++) begin
-        sum = sum + WIDTH'(chunk_count[i - POSITION + k]);
+        sum = sum + WIDTH'(chunk_count_q[i - POSITION + k]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load) begin
+      if (sum_load) begin
         sum_q <= sum;
       end
     end
@@ -51,7 +60,7 @@ module ope_prefix_sum_count
     assign slice_end[i] = 6'(sum_q);
   end
 
-  // STAGE 2: SLICE BASES
+  // STAGE 3: SLICE BASES
   logic [SLICES-1:0][7:0] slice_base;
 
   always_comb begin
