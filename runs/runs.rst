@@ -108,3 +108,25 @@ come with routing, which no run has reached yet.
      - n/a
      - 642.8 x 321.3 um core, 67%
      - Placement trials
+   * - C1
+     - 84fd04d
+     - ope_part
+     - cts, after repair
+     - -37.8
+     - -10,001
+     - +17.0 (SS), +8.0 (FF)
+     - n/a
+     - n/a
+     - 149.5 x 179.0 um core
+     - Partition clock tree trial
+   * - T6
+     - f9b36cd
+     - ope_top
+     - place
+     - +6.1
+     - 0
+     - -1.6
+     - n/a
+     - n/a
+     - 642.8 x 321.3 um core, 67%
+     - Placement trials
