@@ -73,9 +73,29 @@ Start                                              End                          
 =================================================  ===============================  ========
 
 The input FIFO now spans the south edge, so its read select runs out along
-the band and the data back to the decoder in the middle. These paths are
-listed as pending and are being pipelined. The pictures ``ope_part_place.png``
-and ``ope_top_place.png`` show P5 and T5.
+the band and the data back to the decoder in the middle. The pictures
+``ope_part_place.png`` and ``ope_top_place.png`` show P5 and T5.
+
+Three changes closed the top (run T6, commit f9b36cd):
+
+* A free decoder slot loads the FIFO head on every edge, so its load enable
+  depends only on the decoder's own registers.
+* The decoder reduces the eight slice popcounts to a sum and a carry word in a
+  stage of its own, and the beat count then takes one 8-bit add.
+* Each feeder registers its chunk popcounts before the running sums.
+
+==========  ===========  ===========  ==========================================
+Run         WNS (ps)     TNS (ps)     Worst path after the change
+==========  ===========  ===========  ==========================================
+T5          -82.4        -3,152       ``u_decoder.b_counts_q`` to ``remaining_q``
+T6          +6.1         0            head select into the slice popcounts
+==========  ===========  ===========  ==========================================
+
+Two intermediate runs were worse. Popcounting each slot before the head select
+put the long wires from the FIFO band in front of the adders (-133.4 ps), and
+a four-stage decoder added about 1,000 flops that disturbed the placement of
+the feeders (-137.8 ps). The worst hold at T6 is -1.6 ps with ideal clocks,
+to be watched at the clock tree. Each level now meets 714 ps at placement.
 
 Not checked in these runs: clock trees, routing, hold after the tree, IR drop
 on the real netlist.
