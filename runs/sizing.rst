@@ -25,12 +25,14 @@ peak at two lanes with four bank-group buses, which the partition keeps.
 At four lanes the partition would also exceed what one sign-off run of a level
 fits on this machine (about 110,000 synthesized cells on ASAP7).
 
-The top is nearly three times the estimate of 30,000 cells. Its two stream
-FIFOs alone hold 8,208 bits of storage, and the first feeders kept the rank of
-every bitmap bit in registers. The feeders are being reworked to chunk bases,
-and the counts above are the first synthesis, before that work and before the
-partition's timing fixes.
+The top was nearly three times the estimate at its first synthesis. Its two
+stream FIFOs alone hold 8,208 bits of storage, and the first feeders kept the
+rank of every bitmap bit in registers. With chunk bases in the feeders and the
+pipelining that closed placement, the top synthesizes to 77,728 cells at commit
+f9b36cd, and the partition to 68,244 at commit 9d525d6. The top stays about 2.6
+times its estimate, mostly in the FIFO storage, the result buffers of the drain
+and the four feeders, all of which the function needs.
 
-The slacks are the synthesis tool's own estimate with ideal clocks. They are
-far from the target, because the step counters and the weight prefix sums were
-not yet pipelined.
+The slacks above are the synthesis tool's own estimate with ideal clocks, from
+the first synthesis, before the step counters, the multiplier, the decoder
+and the feeders were pipelined. The placed figures are in the runs table.
