@@ -3,7 +3,7 @@ Denizli-OPE interface
 
 Denizli-OPE adds the outer products of a sequence of sparse operand pairs into
 a 128 x C tile of FP32 sums, with C = 32 L columns for L weight lanes
-(``WEIGHT_LANES`` in ``ope_pkg``, 4 in this build, so C = 128). Each reduction
+(``WEIGHT_LANES`` in ``ope_pkg``, 2 in this build, so C = 64). Each reduction
 step brings one activation column (128 rows) and one weight row (C columns).
 Both are sent as a 128-bit nonzero bitmap with packed BF16 values. At the end
 of a tile the engine returns all 128 x C sums in one result packet and clears
@@ -80,8 +80,9 @@ Bits          Packet     Field
 ============  =========  ======================================================
 
 All other header bits are ignored. In a WGT bitmap only columns 0 to C - 1
-exist. At L = 4 every column exists. At a smaller L the values of higher columns
-still take their places in the packing and are dropped.
+exist. At L = 4 every column exists. At a smaller L, such as the L = 2 of this
+build, the values of higher columns still take their places in the packing
+and are dropped.
 
 The values of an ACT or WGT packet follow the header, packed in increasing
 order of row or column. Value k of the packet is in beat 1 + floor(k / 32), at
@@ -182,9 +183,9 @@ order follows the four partitions, which each hold 32 rows. Data beat n (0 to
 * r = 2 floor(n / 4) + floor(s / 8) is the partition's own beat number,
 * w = floor(r / L) and e = 8 (r mod L) + (s mod 8).
 
-At L = 4 this means that the partition's beats take, for each group of four rows
-and each group of eight columns, the four rows in turn, and every data beat
-holds two neighbouring rows of eight columns.
+At L = 2 this means that each partition beat holds two neighbouring rows of
+four columns, and a data beat holds a group of four rows and four columns. At
+L = 4 a partition beat holds one row of eight columns.
 
 Closing beat
 ~~~~~~~~~~~~
@@ -197,7 +198,7 @@ closing beat.
 Throughput
 ----------
 
-Peak is 16 L products a ``clk_core`` cycle (64 at L = 4). For the sustained
+Peak is 16 L products a ``clk_core`` cycle (32 at L = 2). For the sustained
 workload (two back-to-back tiles of 64 steps, both operands 50% dense at random)
 the engine must average at least 10 L products a cycle (62.5% of peak). The
 window runs from the first operand beat taken to the header of the second
