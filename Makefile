@@ -247,7 +247,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci test-model test-primitives test-bench function-part function-top mutants-part mutants-top
+.PHONY: ci test-model test-primitives test-bench test-bench-random function-part function-top mutants-part mutants-top
 .PHONY: early-part early-top check-part-slack check-top-slack ci-layout
 
 test-model:
@@ -258,6 +258,10 @@ test-primitives:
 
 test-bench:
 	bash tb/run.sh
+
+# The reset runs and the workload from random flip-flop and memory contents.
+test-bench-random:
+	START_SEEDS="1 2 3" RUNS="reset_core reset_fab reset_both workload" BUILD_DIR=$(BUILD)/tb-random bash tb/run.sh
 
 function-part:
 	$(SIGNOFF) run signoff/ope_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-function
@@ -282,7 +286,7 @@ check-top-slack: $(TOP)/place.odb
 
 # The mutants of both levels and the layout run side by side after the
 # function checks, which are quick and fail first when the RTL is broken.
-ci: test-model test-primitives function-part function-top
+ci: test-model test-primitives test-bench-random function-part function-top
 	$(MAKE) -j 3 mutants-part mutants-top ci-layout
 
 ci-layout: flow check early-part early-top check-part-slack check-top-slack

@@ -61,9 +61,20 @@ timed() {
   return $code
 }
 
+# RANDOM START
+# START_SEEDS="1 2 3" starts every flip-flop and memory at random values. The
+# RTL's own assertions are left out there, because they judge internal state
+# that only the reset defines; the bench's checks on the ports all stay.
+build_options=()
+run_options=()
+if [[ -n ${START_SEEDS:-} ]]; then
+  build_options=(--x-initial unique --x-assign unique --no-assert)
+fi
+
 # VERILATOR
 if [[ -z $simulator ]]; then
   if ! timed verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      "${build_options[@]}" \
       "${cell_models[@]}" "${sources[@]}" --top-module ope_tb -Mdir "$build/verilator" -o ope_tb \
       > "$build/build.log" 2>&1; then
     echo "FAIL build (see $build/build.log)"
@@ -71,10 +82,15 @@ if [[ -z $simulator ]]; then
     exit 1
   fi
   printf 'built in %.1f s\n' "$seconds"
-  for name in "${runs[@]}"; do
-    log=$build/$name.log
-    timed "$build/verilator/ope_tb" "+test=$name" "+period_ns=$period" > "$log" 2>&1
-    check_run "$name" "$log" $? "$seconds"
+  for seed in ${START_SEEDS:-none}; do
+    if [[ $seed != none ]]; then
+      run_options=(+verilator+rand+reset+2 "+verilator+seed+$seed" "+seed=$seed")
+    fi
+    for name in "${runs[@]}"; do
+      log=$build/$name${seed/none/}.log
+      timed "$build/verilator/ope_tb" "${run_options[@]}" "+test=$name" "+period_ns=$period" > "$log" 2>&1
+      check_run "$name${seed/none/}" "$log" $? "$seconds"
+    done
   done
   exit $status
 fi
