@@ -130,3 +130,25 @@ come with routing, which no run has reached yet.
      - n/a
      - 642.8 x 321.3 um core, 67%
      - Placement trials
+   * - T7
+     - 492f119
+     - ope_top
+     - place, clean CI run
+     - -67.6
+     - -1,292
+     - 0.9
+     - n/a
+     - n/a
+     - 639.4 x 319.4 um core, 67%
+     - Placement trials
+   * - P6
+     - 492f119
+     - ope_part
+     - place, clean CI run
+     - +14.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 148.6 x 177.1 um core, 51%
+     - Placement trials
