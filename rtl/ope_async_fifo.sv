@@ -12,6 +12,7 @@ module ope_async_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             write_ready,
   output logic             write_ready_next,  // not full after this cycle's write
+  output logic [ADDRESS_BITS:0] write_free,   // free rows before this cycle's write
 
   // READ SIDE
   input  logic             read_clk,
@@ -76,6 +77,7 @@ module ope_async_fifo #(
   // Full when the pointers differ only in their wrap bit.
   assign write_ready = write_binary_q != (read_binary_in_write ^ POINTER_BITS'(DEPTH));
   assign write_ready_next = !write_level_next[ADDRESS_BITS];
+  assign write_free = POINTER_BITS'(DEPTH) - (write_binary_q - read_binary_in_write);
 
   // STORAGE
   logic [DEPTH-1:0][WIDTH-1:0] storage;

@@ -30,13 +30,14 @@ module ope_decoder
   output logic                   tile_relu
 );
 
-  localparam int SLICES = 8;  // bitmap popcount in slices of 16 bits
+  localparam int SLICES = 8;   // bitmap popcount in slices of 16 bits
+  localparam int HALVES = 16;  // each counted first in two halves
 
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [4:0] total;
+  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+    logic [3:0] total;
     total = '0;
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      total = total + 5'(bits[bit_index]);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      total = total + 4'(bits[bit_index]);
     end
     return total;
   endfunction
@@ -50,7 +51,7 @@ module ope_decoder
     return {sum, carry};
   endfunction
 
-  // STAGE A: FIFO HEAD AND SLICE COUNTS
+  // STAGE A: FIFO HEAD
   // Two slots take beats from the input FIFO on their own registered state, so
   // the late advance of the later stages never reaches the FIFO's read pointer
   // or the slot enables, which lie along the whole FIFO band. A free tail slot
@@ -64,7 +65,6 @@ module ope_decoder
   logic                   a_last;
   logic [STREAM_BITS-1:0] a_data;
   logic                   a_advance;
-  logic [SLICES-1:0][4:0] a_counts;
 
   assign beat_take = rst_n && beat_valid && !a_slot_valid_q[a_tail_q];
   assign a_valid = a_slot_valid_q[a_head_q];
@@ -100,49 +100,126 @@ module ope_decoder
     end
   end
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    assign a_counts[slice] = count_ones(a_data[128 + 16 * slice +: 16]);
+  // STAGE H: HEAD BEAT
+  // The head beat is registered without logic on its way out of the FIFO
+  // band, and only then counted, because the slots spread along the south
+  // edge and a count at the slots leaves no time for the wire.
+  logic                   h_valid_q;
+  logic                   h_last_q;
+  logic [STREAM_BITS-1:0] h_data_q;
+  logic                   h_advance;
+  logic [HALVES-1:0][3:0] h_halves;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      h_valid_q <= 1'b0;
+    end else if (!h_valid_q || h_advance) begin
+      h_valid_q <= a_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (a_advance) begin
+      h_last_q <= a_last;
+      h_data_q <= a_data;
+    end
+  end
+
+  for (genvar half = 0; half < HALVES; half++) begin : g_half
+    assign h_halves[half] = count_ones(h_data_q[128 + 8 * half +: 8]);
+  end
+
+  // STAGE S: HALF COUNTS
+  // A whole 16-bit count does not fit one cycle, so the halves counted in
+  // stage H are added here. Six of the slice counts also pass the first level
+  // of the carry-save tree, which leaves stage B three levels.
+  logic                   s_valid_q;
+  logic                   s_last_q;
+  logic [STREAM_BITS-1:0] s_data_q;
+  logic [HALVES-1:0][3:0] s_halves_q;
+  logic                   s_advance;
+  logic [7:0]             s_sum_1;
+  logic [7:0]             s_carry_1;
+  logic [7:0]             s_sum_2;
+  logic [7:0]             s_carry_2;
+  logic [7:0]             s_word_6;
+  logic [7:0]             s_word_7;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      s_valid_q <= 1'b0;
+    end else if (!s_valid_q || s_advance) begin
+      s_valid_q <= h_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (h_advance) begin
+      s_last_q   <= h_last_q;
+      s_data_q   <= h_data_q;
+      s_halves_q <= h_halves;
+    end
+  end
+
+  always_comb begin
+    logic [7:0] word [SLICES];
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      word[slice] = 8'(s_halves_q[2 * slice]) + 8'(s_halves_q[2 * slice + 1]);
+    end
+
+    {s_sum_1, s_carry_1} = compress(word[0], word[1], word[2]);
+    {s_sum_2, s_carry_2} = compress(word[3], word[4], word[5]);
+    s_word_6 = word[6];
+    s_word_7 = word[7];
   end
 
   // STAGE B: SLICE COUNTS
   // The slice counts are reduced to a sum and a carry word here, and only
   // stage C adds the two, because one adder of all eight counts does not fit
-  // a cycle.
+  // a cycle. Each word keeps only the bits that its largest value needs.
   logic                   b_valid_q;
   logic                   b_last_q;
   logic [STREAM_BITS-1:0] b_data_q;
-  logic [SLICES-1:0][4:0] b_counts_q;
+  logic [4:0]             b_sum_1_q;
+  logic [5:1]             b_carry_1_q;
+  logic [4:0]             b_sum_2_q;
+  logic [5:1]             b_carry_2_q;
+  logic [4:0]             b_word_6_q;
+  logic [4:0]             b_word_7_q;
   logic                   b_advance;
   logic [7:0]             b_sum;
   logic [7:0]             b_carry;
   logic                   c_valid_q;
   logic                   c_advance;
 
-  assign a_advance = a_valid && (!b_valid_q || b_advance);
+  assign a_advance = a_valid && (!h_valid_q || h_advance);
+  assign h_advance = h_valid_q && (!s_valid_q || s_advance);
+  assign s_advance = s_valid_q && (!b_valid_q || b_advance);
   assign b_advance = b_valid_q && (!c_valid_q || c_advance);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       b_valid_q <= 1'b0;
     end else if (!b_valid_q || b_advance) begin
-      b_valid_q <= a_valid;
+      b_valid_q <= s_valid_q;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (a_advance) begin
-      b_last_q   <= a_last;
-      b_data_q   <= a_data;
-      b_counts_q <= a_counts;
+    if (s_advance) begin
+      b_last_q    <= s_last_q;
+      b_data_q    <= s_data_q;
+      b_sum_1_q   <= s_sum_1[4:0];
+      b_carry_1_q <= s_carry_1[5:1];
+      b_sum_2_q   <= s_sum_2[4:0];
+      b_carry_2_q <= s_carry_2[5:1];
+      b_word_6_q  <= s_word_6[4:0];
+      b_word_7_q  <= s_word_7[4:0];
     end
   end
 
   always_comb begin
-    logic [7:0] word [8];
-    logic [7:0] sum_1;
-    logic [7:0] carry_1;
-    logic [7:0] sum_2;
-    logic [7:0] carry_2;
     logic [7:0] sum_3;
     logic [7:0] carry_3;
     logic [7:0] sum_4;
@@ -150,15 +227,9 @@ module ope_decoder
     logic [7:0] sum_5;
     logic [7:0] carry_5;
 
-    for (int slice = 0; slice < SLICES; slice++) begin
-      word[slice] = 8'(b_counts_q[slice]);
-    end
-
-    // Carry-save tree, eight words to two
-    {sum_1, carry_1} = compress(word[0], word[1], word[2]);
-    {sum_2, carry_2} = compress(word[3], word[4], word[5]);
-    {sum_3, carry_3} = compress(sum_1, carry_1, sum_2);
-    {sum_4, carry_4} = compress(carry_2, word[6], word[7]);
+    // Carry-save tree, six words to two
+    {sum_3, carry_3} = compress(8'(b_sum_1_q), 8'({b_carry_1_q, 1'b0}), 8'(b_sum_2_q));
+    {sum_4, carry_4} = compress(8'({b_carry_2_q, 1'b0}), 8'(b_word_6_q), 8'(b_word_7_q));
     {sum_5, carry_5} = compress(sum_3, carry_3, sum_4);
     {b_sum, b_carry} = compress(sum_5, carry_5, carry_4);
   end

@@ -60,26 +60,33 @@ module ope_drain
   logic                        in_packet_q;
   logic [BEAT_NUMBER_BITS-1:0] beat_number_q;
   logic [1:0]                  part_select;
+  logic [PARTITIONS-1:0]       source_q;          // pair in the beat, none for the header
   logic                        header_write;
   logic                        data_write;
+  logic                        beat_write;
 
   assign part_select = beat_number_q[1:0];
   assign header_write = rst_n && !in_packet_q && tile_valid && &beat_present && result_ready;
   assign data_write = rst_n && in_packet_q && pair_valid[part_select] && result_ready;
 
-  assign result_write = header_write || data_write;
+  assign beat_write = header_write || data_write;
   assign tile_take = header_write;
 
+  // The beat's pair is also kept one-hot, so that the wide select below
+  // starts from registers without a decoder in front of its fanout.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       in_packet_q   <= 1'b0;
       beat_number_q <= '0;
+      source_q      <= '0;
     end else if (header_write) begin
       in_packet_q   <= 1'b1;
       beat_number_q <= '0;
+      source_q      <= PARTITIONS'(1);
     end else if (data_write) begin
       in_packet_q   <= beat_number_q != LAST_BEAT;
       beat_number_q <= beat_number_q + 1'b1;
+      source_q      <= beat_number_q == LAST_BEAT ? '0 : {source_q[PARTITIONS-2:0], source_q[PARTITIONS-1]};
     end
   end
 
@@ -89,6 +96,8 @@ module ope_drain
 
   // BEAT CONTENTS
   logic [STREAM_BITS-1:0] header;
+  logic                   beat_last;
+  logic [STREAM_BITS-1:0] beat_data;
 
   always_comb begin
     header = '0;
@@ -99,10 +108,48 @@ module ope_drain
     header[49] = tile_relu;
   end
 
-  assign result_data = in_packet_q ? pair_data[part_select] : header;
-  assign result_last = in_packet_q && beat_number_q == LAST_BEAT;
+  always_comb begin
+    beat_data = in_packet_q ? '0 : header;
+    for (int part = 0; part < PARTITIONS; part++) begin
+      beat_data = beat_data | (pair_data[part] & {STREAM_BITS{source_q[part]}});
+    end
+  end
+
+  assign beat_last = in_packet_q && beat_number_q == LAST_BEAT;
+
+  // OUTPUT REGISTER
+  // The beat register loads on every edge, without an enable, so that the
+  // output FIFO's write stage out in the FIFO band takes a plain
+  // register-to-register path over the long wire. The write is cleared by the
+  // core reset at once, since the register may still hold one from before it.
+  logic                   write_q;
+  logic                   last_q;
+  logic [STREAM_BITS-1:0] data_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= beat_write;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    last_q <= beat_last;
+    data_q <= beat_data;
+  end
+
+  assign result_write = rst_n && write_q;
+  assign result_last = last_q;
+  assign result_data = data_q;
 
   // CHECKS
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (source_q == (in_packet_q ? PARTITIONS'(1) << part_select : '0));
+    end
+  end
+
   // The last pair of each partition in a tile ends with its res_last.
   always_ff @(posedge clk_core) begin
     if (rst_n && data_write) begin

@@ -258,12 +258,36 @@ module ope_feeder
   assign act_prefix_done = done_tag_q == TAG_ACT_HEADER;
   assign wgt_prefix_done = done_tag_q == TAG_WGT_HEADER;
 
+  // Header rows
+  // The slice totals and the rounding constant stay in carry-save form until
+  // a single add, because the running sums of chunk_end chain three adders
+  // in front of the rounding and do not fit the cycle.
+  localparam int SLICES = CHUNKS / SLICE_CHUNKS;
+
+  logic [7:0] header_ones_rounded;
   logic [2:0] header_rows_q;
 
-  always_ff @(posedge clk_feeder) begin
-    if (count_act || count_wgt) begin
-      header_rows_q <= value_rows(chunk_end[CHUNKS-1]);
+  always_comb begin
+    logic [7:0] sum;
+    logic [7:0] carry;
+    logic [7:0] addend;
+    logic [7:0] sum_next;
+
+    sum = 8'd31;
+    carry = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      addend = 8'(slice_end[SLICE_CHUNKS * slice + SLICE_CHUNKS - 1]);
+      sum_next = sum ^ carry ^ addend;
+      carry = ((sum & carry) | (sum & addend) | (carry & addend)) << 1;
+      sum = sum_next;
     end
+    header_ones_rounded = sum + carry;
+  end
+
+  // Loaded on every edge, without an enable, since only the cycle after the
+  // counts reads it.
+  always_ff @(posedge clk_feeder) begin
+    header_rows_q <= header_ones_rounded[7:5];
   end
 
   // ACTIVATION HEADER

@@ -159,7 +159,8 @@ module ope_stream
   );
 
   // INPUT FIFO
-  logic unused_input_ready;
+  logic                         unused_input_ready;
+  logic [STREAM_ADDRESS_BITS:0] unused_input_free;
 
   ope_async_fifo #(
     .WIDTH        (BEAT_BITS),
@@ -172,6 +173,7 @@ module ope_stream
     .write_data       ({in_last, in_data}),
     .write_ready      (unused_input_ready),
     .write_ready_next (input_ready_next),
+    .write_free       (unused_input_free),
     .read_clk         (clk_core),
     .read_clear       (hold_core),
     .read_enable      (beat_take),
@@ -181,14 +183,18 @@ module ope_stream
 
   // OUTPUT WRITE STAGE
   // The drain sits between the SRAMs and the spine, and the output FIFO's
-  // slices span the south edge, so a beat is registered once on its way. The
-  // drain may write when the FIFO still has room after the staged beat.
-  logic                   stage_valid_q;
-  logic [STREAM_BITS:0]   stage_beat_q;
-  logic                   output_ready;
-  logic                   output_ready_next;
+  // slices span the south edge, so a beat is registered at the drain and
+  // again here on its way, both without an enable. The drain may write only
+  // while the FIFO has room after both staged beats. Its own register is
+  // counted as full at all times, so that the ready level comes from the
+  // FIFO band's registers alone.
+  logic                         stage_valid_q;
+  logic [STREAM_BITS:0]         stage_beat_q;
+  logic [STREAM_ADDRESS_BITS:0] output_free;
+  logic                         unused_output_ready;
+  logic                         unused_output_ready_next;
 
-  assign result_ready = stage_valid_q ? output_ready_next : output_ready;
+  assign result_ready = output_free > (stage_valid_q ? 4'd2 : 4'd1);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n || hold_core) begin
@@ -199,9 +205,7 @@ module ope_stream
   end
 
   always_ff @(posedge clk_core) begin
-    if (result_write) begin
-      stage_beat_q <= {result_last, result_data};
-    end
+    stage_beat_q <= {result_last, result_data};
   end
 
   // OUTPUT FIFO
@@ -215,8 +219,9 @@ module ope_stream
     .write_clear      (hold_core),
     .write_enable     (stage_valid_q),
     .write_data       (stage_beat_q),
-    .write_ready      (output_ready),
-    .write_ready_next (output_ready_next),
+    .write_ready      (unused_output_ready),
+    .write_ready_next (unused_output_ready_next),
+    .write_free       (output_free),
     .read_clk         (clk_fab),
     .read_clear       (!fabric_rst_n || fabric_pointer_clear),
     .read_enable      (output_read),
