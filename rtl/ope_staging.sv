@@ -43,6 +43,7 @@ module ope_staging
 
   typedef enum logic [1:0] {
     HEADER_COUNT,
+    HEADER_SUM,
     HEADER_DECIDE,
     HEADER_MOVE
   } header_step_t;
@@ -116,11 +117,36 @@ module ope_staging
   logic                       header_write;
   logic                       seal_fit;
 
+  // The bitmap is counted in 8-bit chunks first and the chunks summed a cycle
+  // later, because the held beat's register lies by the SRAMs, away from the
+  // header logic.
+  localparam int CHUNKS_PER_SLICE = PART_ROWS / 8;
+
+  logic [PARTITIONS-1:0][CHUNKS_PER_SLICE-1:0][3:0] chunk_count;
+  logic [PARTITIONS-1:0][CHUNKS_PER_SLICE-1:0][3:0] chunk_count_q;
+
+  always_comb begin
+    for (int s = 0; s < PARTITIONS; s++) begin
+      for (int c = 0; c < CHUNKS_PER_SLICE; c++) begin
+        chunk_count[s][c] = '0;
+        for (int t = 0; t < 8; t++) begin
+          chunk_count[s][c] = chunk_count[s][c] + 4'(write_data_q[STAGE_WORD_BITS * BITMAP_SRAM + PART_ROWS * s + 8 * c + t]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_stage) begin
+    if (header_q && header_step_q == HEADER_COUNT) begin
+      chunk_count_q <= chunk_count;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < PARTITIONS; s++) begin
       header_count[s] = '0;
-      for (int t = 0; t < PART_ROWS; t++) begin
-        header_count[s] = header_count[s] + 6'(write_data_q[STAGE_WORD_BITS * BITMAP_SRAM + PART_ROWS * s + t]);
+      for (int c = 0; c < CHUNKS_PER_SLICE; c++) begin
+        header_count[s] = header_count[s] + 6'(chunk_count_q[s][c]);
       end
     end
     header_ones = '0;
@@ -148,6 +174,8 @@ module ope_staging
     end else if (header_write) begin
       header_q <= 1'b0;
     end else if (header_q && header_step_q == HEADER_COUNT) begin
+      header_step_q <= HEADER_SUM;
+    end else if (header_q && header_step_q == HEADER_SUM) begin
       header_step_q <= HEADER_DECIDE;
     end else if (seal_fit) begin
       header_step_q <= HEADER_MOVE;
@@ -155,7 +183,7 @@ module ope_staging
   end
 
   always_ff @(posedge clk_stage) begin
-    if (header_q && header_step_q == HEADER_COUNT) begin
+    if (header_q && header_step_q == HEADER_SUM) begin
       header_count_q <= header_count;
     end
   end
