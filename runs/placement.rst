@@ -99,3 +99,30 @@ to be watched at the clock tree. Each level now meets 714 ps at placement.
 
 Not checked in these runs: clock trees, routing, hold after the tree, IR drop
 on the real netlist.
+
+Margin at the top
+-----------------
+
+The clean CI run of commit 492f119 (T7) gave -67.6 ps at the top, where T6 had
+given +6.1 ps from the same RTL with an older partition view, so the top's
+placement varies by tens of picoseconds from run to run. Its worst paths
+were again the decoder's slot select, the drain's beat select into the output
+FIFO's write stage and a feeder's header row count. Commits 4d4273b and 651316b
+put plain register stages on those paths and split the staging's header
+count, which had missed by 30 ps behind them:
+
+==========  ===================  ==========  ===========  ==========================================
+Run         Partition view       WNS (ps)    TNS (ps)     Worst path
+==========  ===================  ==========  ===========  ==========================================
+T8          of commit 492f119    -135.2      -7,825       a result buffer's row select to the drain's beat register
+T9          of commit 84fd04d    -34.1       -2,876       the staging's sealed flag to the decoder's head register enable
+==========  ===================  ==========  ===========  ==========================================
+
+The three paths of T7 keep 20 ps or more in both, but each placement brings
+up another 513-bit register that is fed across the die in one cycle: the
+drain gathers the pair at the head of each partition's result buffer, which
+lies under its partition, and the decoder's head register takes its enable
+from the staging's ready. Each needs the same treatment, a register at the
+far end of the wire with no logic in front of it (a registered head pair in
+each result link, a registered ready). The top's placed slack stays open and
+is listed as pending.

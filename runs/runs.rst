@@ -152,3 +152,25 @@ come with routing, which no run has reached yet.
      - n/a
      - 148.6 x 177.1 um core, 51%
      - Placement trials
+   * - T8
+     - 651316b
+     - ope_top
+     - place
+     - -135.2
+     - -7,825
+     - -2.8
+     - n/a
+     - n/a
+     - 67%
+     - Placement trials
+   * - T9
+     - 651316b
+     - ope_top
+     - place, older partition view
+     - -34.1
+     - -2,876
+     - 4.5
+     - n/a
+     - n/a
+     - 67%
+     - Placement trials
