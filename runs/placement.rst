@@ -95,7 +95,8 @@ Two intermediate runs were worse. Popcounting each slot before the head select
 put the long wires from the FIFO band in front of the adders (-133.4 ps), and
 a four-stage decoder added about 1,000 flops that disturbed the placement of
 the feeders (-137.8 ps). The worst hold at T6 is -1.6 ps with ideal clocks,
-to be watched at the clock tree. Each level now meets 714 ps at placement.
+to be watched at the clock tree. In T6 both levels met 714 ps at placement,
+but the next runs show how thin the top's margin is.
 
 Not checked in these runs: clock trees, routing, hold after the tree, IR drop
 on the real netlist.
