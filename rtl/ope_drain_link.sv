@@ -163,10 +163,37 @@ module ope_drain_link
     end
   end
 
+  // HEAD PAIR
+  // The row that will be read next is registered here, under the partition,
+  // so the drain in the middle of the die takes a plain register. A row that
+  // arrived in the last cycle is not in that register yet, so it is counted
+  // as present one cycle later.
+  logic [RESULT_PAIR_ADDRESS_BITS-1:0] head_row;
+  logic [511:0]                        head_data_q;
+  logic                                head_last_q;
+  logic                                arrive_q;
+  logic [COUNT_BITS-1:0]               settled;
+
+  assign head_row = read_row_q + RESULT_PAIR_ADDRESS_BITS'(pair_take);
+
+  always_ff @(posedge clk_core) begin
+    head_data_q <= {high_q[head_row], low_q[head_row]};
+    head_last_q <= last_q[head_row];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      arrive_q <= 1'b0;
+    end else begin
+      arrive_q <= arrive;
+    end
+  end
+
+  assign settled = buffered_q - COUNT_BITS'(arrive_q);
   assign beat_present = buffered_q != '0;
-  assign pair_valid = buffered_q > COUNT_BITS'(1);
-  assign pair_data = {high_q[read_row_q], low_q[read_row_q]};
-  assign pair_last = last_q[read_row_q];
+  assign pair_valid = settled > COUNT_BITS'(1);
+  assign pair_data = head_data_q;
+  assign pair_last = head_last_q;
 
   // CHECKS
   always_ff @(posedge clk_core) begin
