@@ -12,6 +12,7 @@ ope_top   cea855c          25 of 30      19 of 20               below the bar
 ope_top   236449d          26 of 30      19 of 20               passes
 ope_part  cea855c          24 of 30      19 of 20               below the bar
 ope_part  2e3edb4          25 of 30      20 of 20               below the bar, pending
+ope_top   a3ac54d          25 of 30      19 of 20               below the bar, pending
 ========  ===============  ============  =====================  ====================
 
 Each survivor of the first runs got a directed case, from the interface
@@ -46,3 +47,12 @@ mutant and without assertions:
 
 No test within the specification shows these, so the partition's check stays
 one mutant short and is listed as pending.
+
+Commit a3ac54d registered the head pair of each result link, and the new draw
+at the top brought one more survivor: ``pair_valid`` with a threshold of one
+settled beat instead of two. It would hand the drain a pair whose second beat
+has not yet reached the head register. No case has shown it, because the
+drain reaches a link only some cycles after the link reports its first beat,
+by when both beats of a pair have settled. A case that starves one link while
+the drain waits on it would be the better test; it is not written yet, so the
+top's check is one short and listed as pending.

@@ -127,3 +127,12 @@ from the staging's ready. Each needs the same treatment, a register at the
 far end of the wire with no logic in front of it (a registered head pair in
 each result link, a registered ready). The top's placed slack stays open and
 is listed as pending.
+
+Commit a3ac54d registers the head pair of each result link under its
+partition, so the drain takes a plain register from every link. In the clean
+CI flow of that commit (T10) the top meets 714 ps with 4.8 ps to spare and the
+partition keeps 14.9 ps. With the older partition view of T9 the same RTL
+misses by 36.4 ps on a feeder's header row count, which is within 5% of the
+period but shows that the top's margin is still thin. A registered ready from
+the staging to the decoder and a registered header row count in the feeders
+are the next register stages to add.

@@ -174,3 +174,14 @@ come with routing, which no run has reached yet.
      - n/a
      - 67%
      - Placement trials
+   * - T10
+     - a3ac54d
+     - ope_top
+     - place, clean CI run
+     - +4.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 67%
+     - Placement trials
