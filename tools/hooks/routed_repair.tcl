@@ -1,0 +1,5 @@
+# Setup and hold repair on extracted parasitics after detailed routing. The
+# layout tool routes and extracts again after each round and undoes rounds
+# that lose.
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
