@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -107,7 +107,8 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 
 # LAYOUT STAGES
 # $(1) block, $(2) stage
-stage_inputs = flow/stages/$(2).tcl $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/$(1)/*.txt)
+stage_inputs = flow/stages/$(2).tcl $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $(wildcard flow/$(1)/*.txt) \
+  $(wildcard $(TOOL_HOOKS)/*.tcl)
 
 $(PART)/floorplan.stamp: $(PART)/synth.v FORCE
 	@$(STAMP) $@ $(PART)/synth.v $(PART_SDC_ALL) $(call stage_inputs,ope_part,floorplan) --text "corners=$(CORNERS)"
@@ -121,12 +122,13 @@ $(PART)/place.odb: $(PART)/place.stamp
 
 # Views are written one corner a session, because a session with several
 # corners gives every view the slow corner's clock-to-output.
-$(PART)/views.stamp: $(PART)/place.odb FORCE
-	@$(STAMP) $@ $(PART)/place.odb $(PART_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_part/*.tcl)
+PART_VIEW_STAGE ?= route
+$(PART)/views.stamp: $(PART)/$(PART_VIEW_STAGE).odb FORCE
+	@$(STAMP) $@ $(PART)/$(PART_VIEW_STAGE).odb $(PART_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_part/*.tcl)
 
 $(PART)/views/ope_part_%.lib: $(PART)/views.stamp
 	mkdir -p $(PART)/views
-	$(part_env) CORNERS=$* VIEW_STAGE=place WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
+	$(part_env) CORNERS=$* VIEW_STAGE=$(PART_VIEW_STAGE) WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
 	  $(call run_layout,flow/stages/views.tcl,$(PART)/views_$*.log)
 
 $(PART)/views/ope_part.lef: $(PART)/views/ope_part_ss.lib
@@ -192,6 +194,42 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 	  $(call run_layout,flow/stages/cts.tcl,$(TOP)/cts.log)
 
 part-cts: $(PART)/cts.odb
+
+# ROUTING AND GDS
+$(PART)/route.stamp: $(PART)/cts.odb FORCE
+	@$(STAMP) $@ $(PART)/cts.odb $(PART_SDC_ALL) $(call stage_inputs,ope_part,route) --text "corners=$(CORNERS)"
+$(PART)/route.odb: $(PART)/route.stamp
+	$(part_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/route.tcl,$(PART)/route.log)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/cts.odb $(TOP_SDC_ALL) $(call stage_inputs,ope_top,route) --text "corners=$(CORNERS)"
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(top_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/route.tcl,$(TOP)/route.log)
+
+KLAYOUT ?= klayout
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# SRAM models of the platform have no layout and stay as abstracts.
+EMPTY_CELLS := fakeregfile_* fakeram_*
+
+# $(1) build folder, $(2) LEFs, $(3) extra GDS
+define write_gds
+	cp $(1)/route.def $(1)/final.def
+	cp $(1)/route.v $(1)/final.v
+	$(KLAYOUT) -b -r scripts/def_to_gds.py -rd layout_def=$(1)/final.def -rd out=$(1)/final.gds -rd lyt=$(LAYER_MAP) \
+	  -rd lefs="$(2)" -rd gds="$(CELL_GDS) $(3)" -rd empty="$(EMPTY_CELLS)" > $(1)/gds.log 2>&1 || (tail -5 $(1)/gds.log; exit 1)
+	@tail -1 $(1)/gds.log
+endef
+
+$(PART)/final.gds: $(PART)/route.odb scripts/def_to_gds.py
+	$(call write_gds,$(PART),$(PART_LEFS),)
+$(TOP)/final.gds: $(TOP)/route.odb $(PART)/final.gds scripts/def_to_gds.py
+	$(call write_gds,$(TOP),$(TOP_LEFS),$(PART)/final.gds)
+
+part-route: $(PART)/route.odb
+top-route: top-cts $(TOP)/route.odb
+part-gds: $(PART)/final.gds
+top-gds: top-route $(TOP)/final.gds
 top-cts: top-place $(TOP)/cts.odb
 
 # The estimate runs at the slow corner, whose supply is the one that the

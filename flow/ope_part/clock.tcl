@@ -4,7 +4,3 @@ set clock_max_skew 25.0
 set clock_tree_options {}
 set clock_macro_pins {fakeregfile_128x64 {rclk wclk}}
 
-# The hold margin covers the few picoseconds by which flat timing at the top
-# reads hold inside the partition worse than the partition alone.
-set setup_margin 0.0
-set hold_margin 10.0

@@ -21,3 +21,15 @@ set scan_exclude {}
 set scan_first_stage {*stage1_q*}
 set pin_exclude {left:* right:* top:*}
 set repin_after_placement 1
+
+# ROUTING
+# M2 loses a quarter more of its tracks than the layers above, because the
+# pins of the cells and the follow-pin rails crowd it.
+set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# REPAIR MARGINS
+# The hold margin covers the few picoseconds by which flat timing at the top
+# reads hold inside the partition worse than the partition alone.
+set setup_margin 0.0
+set hold_margin 10.0

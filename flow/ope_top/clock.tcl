@@ -3,8 +3,6 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 30.0
 set clock_tree_options {}
 set clock_macro_pins {fakeram_256x128 clk}
-set setup_margin 0.0
-set hold_margin 10.0
 
 # PARTITION INSERTION DELAY
 # The tree builder balances each partition's clock pin against the insertion

@@ -20,3 +20,11 @@ set scan_out_bus scan_out
 set scan_chains {clk_core {32 33 34 35 36 37} clk_fab {38 39}}
 set scan_exclude {}
 set scan_first_stage {*stage1_q*}
+
+# ROUTING
+set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# REPAIR MARGINS
+set setup_margin 0.0
+set hold_margin 10.0

@@ -67,10 +67,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}$clock_tree_tool_options {*}$clock_tree_options
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# A macro whose pin was on the port's net gets a buffer of its own, driven
-# from the net above the nearest leaf buffer of that tree, so that it stands
-# at the leaves' level. Its clock pins load a leaf net several times over,
-# which would slow that leaf. A pin behind a clock gate goes back to the gate.
+# Each macro gets a buffer of its own, driven from the net above the nearest
+# leaf buffer of the tree that its pin was on (the port's or a clock gate's),
+# so that it stands at the leaves' level. Its clock pins load a leaf net
+# several times over, which would slow that leaf, and hung straight on a
+# gate's output they slowed every register behind that gate.
 set leaf_nets {}
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -127,11 +128,6 @@ foreach held $held_pins {
   lassign $held iterm net
   set inst [$iterm getInst]
   set label "[$inst getName]/[[$iterm getMTerm] getName]"
-  if {[llength [$net getBTerms]] == 0} {
-    $iterm connect $net
-    note "$label back on [$net getName]"
-    continue
-  }
   if {[dict exists $macro_nets $inst]} {
     $iterm connect [dict get $macro_nets $inst]
     note "$label on [[dict get $macro_nets $inst] getName]"
@@ -152,7 +148,9 @@ foreach held $held_pins {
     }
   }
   if {$best == ""} {
-    error "cts: no register tree on [$net getName] for $label"
+    $iterm connect $net
+    note "$label back on [$net getName], which has no register tree"
+    continue
   }
   set upper [[$best findITerm A] getNet]
   set index [dict size $macro_nets]
@@ -180,6 +178,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree "after tree"
 worst_slacks "tree"
+
+# TREE BALANCE
+# The macros hung on the tree after it was built, and the branches behind
+# the bank gates, are evened out against the rest of the tree.
+source $::env(TOOL_HOOKS)/clock_tree_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+report_tree "after balance"
+worst_slacks "balance"
 
 # TIMING REPAIR
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

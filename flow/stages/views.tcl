@@ -7,11 +7,26 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 
 load_stage $::env(VIEW_STAGE)
+set built [expr {$::env(VIEW_STAGE) ni {floorplan place}}]
+if {$built} {
+  set ::clock_tree_built 1
+}
 read_constraints
-if {$::env(VIEW_STAGE) ni {floorplan place}} {
+if {$built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed stage is extracted; the SPEF goes to a file of this corner's own
+# session, since the views are written one corner a session.
+if {$::env(VIEW_STAGE) in {route final}} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $build_dir/views/${top_module}_$main_corner.spef
+  write_spef $spef
+  read_spef -corner $main_corner $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $main_corner -library_name ${top_module}_$main_corner \
   $build_dir/views/${top_module}_$main_corner.lib
