@@ -321,14 +321,59 @@ module ope_decoder
 
   assign sending = c_valid_q && (at_header_q ? header_taken : forwarding_q);
   assign end_stall = at_header_q && is_end && !descriptor_space;
-  assign load_valid = sending && !end_stall;
-  assign c_advance = c_valid_q && !(sending && (end_stall || !load_ready));
+  logic                   send_valid;
+  logic                   send_ready;
+  logic [2:0]             send_op;
+  logic                   send_last;
+  logic                   send_abort;
 
-  assign load_op = at_header_q ? c_data_q[2:0] : packet_op_q;
-  assign load_first = at_header_q;
-  assign load_last = at_header_q ? c_last_q : packet_done;
-  assign load_abort = !at_header_q && (c_last_q != expected_last);
-  assign load_data = c_data_q;
+  assign send_valid = sending && !end_stall;
+  assign c_advance = c_valid_q && !(sending && (end_stall || !send_ready));
+
+  assign send_op = at_header_q ? c_data_q[2:0] : packet_op_q;
+  assign send_last = at_header_q ? c_last_q : packet_done;
+  assign send_abort = !at_header_q && (c_last_q != expected_last);
+
+  // LOAD SKID
+  // The staging's ready reaches the stage enables only through the skid
+  // register, a cycle late, because the ready comes from the staging's
+  // gated clock and the enables fan out to four 512-bit stages. A beat that
+  // the staging refuses waits in the skid, which is offered first.
+  logic                   skid_valid_q;
+  logic [2:0]             skid_op_q;
+  logic                   skid_first_q;
+  logic                   skid_last_q;
+  logic                   skid_abort_q;
+  logic [STREAM_BITS-1:0] skid_data_q;
+
+  assign send_ready = !skid_valid_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      skid_valid_q <= 1'b0;
+    end else if (skid_valid_q) begin
+      skid_valid_q <= !load_ready;
+    end else begin
+      skid_valid_q <= send_valid && !load_ready;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!skid_valid_q && send_valid) begin
+      skid_op_q    <= send_op;
+      skid_first_q <= at_header_q;
+      skid_last_q  <= send_last;
+      skid_abort_q <= send_abort;
+      skid_data_q  <= c_data_q;
+    end
+  end
+
+  assign load_valid = skid_valid_q || send_valid;
+  assign load_op    = skid_valid_q ? skid_op_q : send_op;
+  assign load_first = skid_valid_q ? skid_first_q : at_header_q;
+  assign load_last  = skid_valid_q ? skid_last_q : send_last;
+  assign load_abort = skid_valid_q ? skid_abort_q : send_abort;
+  assign load_data  = skid_valid_q ? skid_data_q : c_data_q;
 
   // Step commit
   logic act_commit;
