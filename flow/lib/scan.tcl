@@ -107,7 +107,28 @@ proc scan_is_first_stage {name patterns} {
 
 # Chains of one domain are cut into vertical strips of equal count. Each
 # chain runs north on the west half of its strip and back south on the east
-# half, so that both its ends lie near the south edge.
+# half, so that both its ends lie near the south edge. Within a half, the
+# flops behind one clock gate are kept together, in the order of their mean
+# height, because neighbours on different gated branches of the tree need
+# hold buffers on the scan path.
+proc scan_half {flops decreasing} {
+  set sums [dict create]
+  set counts [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y group
+    dict incr counts $group
+    dict set sums $group [expr {[dict exists $sums $group] ? [dict get $sums $group] + $y : $y}]
+  }
+  set keyed {}
+  foreach flop $flops {
+    set group [lindex $flop 3]
+    lappend keyed [concat $flop [expr {double([dict get $sums $group]) / [dict get $counts $group]}]]
+  }
+  set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set keyed [lsort -real $order -index 2 $keyed]
+  return [lsort -real $order -index 4 $keyed]
+}
+
 proc scan_order {flops count} {
   set sorted [lsort -real -index 1 $flops]
   set total [llength $sorted]
@@ -117,8 +138,8 @@ proc scan_order {flops count} {
     set last [expr {(($chain + 1) * $total) / $count - 1}]
     set strip [lrange $sorted $first $last]
     set half [expr {[llength $strip] / 2}]
-    set west [lsort -real -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set east [lsort -real -decreasing -index 2 [lrange $strip $half end]]
+    set west [scan_half [lrange $strip 0 [expr {$half - 1}]] 0]
+    set east [scan_half [lrange $strip $half end] 1]
     lappend chains [concat $west $east]
   }
   return $chains
@@ -172,7 +193,8 @@ proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
       error "scan: no clock port found for [$inst getName]"
     }
     lassign [$inst getLocation] x y
-    dict lappend domains $domain [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend domains $domain [list $inst $x $y [$clock_net getName]]
   }
   foreach domain [dict keys $domains] {
     if {![dict exists $chain_ports $domain]} {

@@ -26,5 +26,7 @@ set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # REPAIR MARGINS
+# No hold margin at the top: with 5% derates on a tree of over 300 ps, a
+# margin of 10 ps asked for a hold buffer at over 11,000 endpoints.
 set setup_margin 0.0
-set hold_margin 10.0
+set hold_margin 0.0
