@@ -328,3 +328,60 @@ ci: test-model test-primitives test-bench-random function-part function-top
 	$(MAKE) -j 3 mutants-part mutants-top ci-layout
 
 ci-layout: flow check early-part early-top check-part-slack check-top-slack
+
+# OWN CHECKS ON THE ROUTED LEVELS
+.PHONY: check-part-route check-top-route check-part-cells check-top-cells flat-timing
+check-part-route: $(PART)/route.odb
+	$(PYTHON) scripts/check_route.py --block ope_part --summary $(PART)/reports/route_summary.txt
+check-top-route: $(TOP)/route.odb
+	$(PYTHON) scripts/check_route.py --block ope_top --summary $(TOP)/reports/route_summary.txt
+
+PART_UTILIZATION := 57
+check-part-cells: $(PART)/final.gds
+	$(PYTHON) scripts/check_cells.py --block ope_part --def $(PART)/final.def --lefs $(PART_LEFS) \
+	  --utilization $(PART_UTILIZATION)
+check-top-cells: $(TOP)/final.gds
+	$(PYTHON) scripts/check_cells.py --block ope_top --def $(TOP)/final.def --lefs $(TOP_LEFS)
+
+# Flat timing reads the final netlists and parasitics that the sign-off runs
+# of both levels leave behind, one corner and mode a session.
+FLAT := $(BUILD)/flat
+FLAT_MODES := func shift capture
+FLAT_CORNERS := ss ff
+flat_libs = $(call cell_libs,$(1)) $(LIB_DIR)/$(PART_MACRO).lib $(LIB_DIR)/$(TOP_MACRO).lib
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  libs="$(call flat_libs,SS)"; test $$corner = ff && libs="$(call flat_libs,FF)"; \
+	  rm -f $(FLAT)/$${mode}_$$corner.txt.paths; \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT)/$${mode}_$$corner.txt FLAT_LIBS="$$libs" \
+	  FLAT_PART_NETLIST=$(SIGNOFF_OUT)/ope_part/layout/final.v FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/ope_top/layout/final.v \
+	  FLAT_PART_SPEF=$(SIGNOFF_OUT)/ope_part/parasitics/$$upper.spef FLAT_TOP_SPEF=$(SIGNOFF_OUT)/ope_top/parasitics/$$upper.spef \
+	  $(call run_layout,scripts/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log) || exit 1; \
+	done; done
+	$(PYTHON) scripts/check_flat.py --folder $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+# SIGN-OFF OF BOTH LEVELS
+# The partition is signed off first, because the top's check of its levels
+# reads the partition's run. Every own check runs even when one fails.
+.PHONY: signoff signoff-part signoff-top own-checks
+OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells flat-timing
+
+signoff-part: $(PART)/final.gds
+	$(SIGNOFF) run signoff/ope_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
+signoff-top: $(TOP)/final.gds
+	$(SIGNOFF) run signoff/ope_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+signoff:
+	$(MAKE) part-gds
+	$(MAKE) top-gds
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
