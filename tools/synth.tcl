@@ -61,7 +61,13 @@ link_design $top
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc_file
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT)
+# SYNTH_STAGES names a folder for the inner stages, which guide the
+# equivalence check and leave the netlist as it is.
+set synth_args [list -effort $::env(SYNTH_EFFORT)]
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+  lappend synth_args -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$synth_args
 
 # OUTPUTS
 report_results > $out_dir/synth_results.txt

@@ -35,5 +35,14 @@ define run_equivalence
 	$(EQCHECK) --config $(1)
 endef
 
+# Budget of one check in seconds
+EQUIV_WALL_S ?= 1800
+export EQUIV_WALL_S
+
+# $(1) work folder; the design comes in EQUIV_* variables
+define check_equivalence
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) bash tools/equivalence.sh $(1)
+endef
+
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
 export TOOL_HOOKS := tools/hooks
