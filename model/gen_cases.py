@@ -96,8 +96,9 @@ STAGE_ROWS = 256
 SAFE_HEADER_ROW = STAGE_ROWS - 10
 PACKET_ROWS_MAX = 5
 
-# header row and ACT ones of each step that meets the end of a half
-STAGE_PROBES = [(249, 33), (249, 34), (250, 128), (249, 128), (248, 33)]
+# header row and ACT ones of each step that meets the end of a half. The last
+# two ACT packets are headers alone, one that fits and one that does not.
+STAGE_PROBES = [(249, 33), (249, 34), (250, 128), (249, 128), (248, 33), (249, 0), (252, 0)]
 
 
 def operand_rows(ones):

@@ -225,6 +225,7 @@ module ope_feeder
   read_tag_t                  chunk_tag_q;
   read_tag_t                  count_tag_q;
   read_tag_t                  done_tag_q;
+  read_tag_t                  rows_tag_q;
   logic [CHUNKS-1:0][5:0]     slice_end;
   logic [CHUNKS-1:0][7:0]     chunk_end;
   logic                       count_act;
@@ -246,28 +247,34 @@ module ope_feeder
       chunk_tag_q <= TAG_NONE;
       count_tag_q <= TAG_NONE;
       done_tag_q <= TAG_NONE;
+      rows_tag_q <= TAG_NONE;
     end else begin
       chunk_tag_q <= data_tag_q == TAG_WORD ? TAG_NONE : data_tag_q;
       count_tag_q <= chunk_tag_q;
       done_tag_q <= count_tag_q;
+      rows_tag_q <= done_tag_q;
     end
   end
 
   assign count_act = count_tag_q == TAG_ACT_HEADER;
   assign count_wgt = count_tag_q == TAG_WGT_HEADER;
-  assign act_prefix_done = done_tag_q == TAG_ACT_HEADER;
-  assign wgt_prefix_done = done_tag_q == TAG_WGT_HEADER;
+  assign act_prefix_done = rows_tag_q == TAG_ACT_HEADER;
+  assign wgt_prefix_done = rows_tag_q == TAG_WGT_HEADER;
 
   // Header rows
-  // The slice totals and the rounding constant stay in carry-save form until
-  // a single add, because the running sums of chunk_end chain three adders
-  // in front of the rounding and do not fit the cycle.
+  // The slice totals and the rounding constant are added in carry-save form
+  // and registered, and the single add follows in the next cycle, because
+  // the whole count does not fit one cycle behind the gated clock of the
+  // slice sums. The reader waits for it one cycle after the other counts.
   localparam int SLICES = CHUNKS / SLICE_CHUNKS;
 
-  logic [7:0] header_ones_rounded;
+  logic [7:0] header_sum_q;
+  logic [7:0] header_carry_q;
   logic [2:0] header_rows_q;
 
-  always_comb begin
+  // Loaded on every edge, without an enable, since only the cycles after the
+  // counts read them.
+  always_ff @(posedge clk_feeder) begin
     logic [7:0] sum;
     logic [7:0] carry;
     logic [7:0] addend;
@@ -281,13 +288,15 @@ module ope_feeder
       carry = ((sum & carry) | (sum & addend) | (carry & addend)) << 1;
       sum = sum_next;
     end
-    header_ones_rounded = sum + carry;
+    header_sum_q <= sum;
+    header_carry_q <= carry;
   end
 
-  // Loaded on every edge, without an enable, since only the cycle after the
-  // counts reads it.
   always_ff @(posedge clk_feeder) begin
-    header_rows_q <= header_ones_rounded[7:5];
+    logic [7:0] rounded;
+
+    rounded = header_sum_q + header_carry_q;
+    header_rows_q <= rounded[7:5];
   end
 
   // ACTIVATION HEADER

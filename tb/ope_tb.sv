@@ -24,6 +24,8 @@ module ope_tb;
   localparam int CUT_BEATS [3] = '{1, RESULT_DATA_BEATS / 3, RESULT_DATA_BEATS - 4};  // result beats taken before a lone reset
   localparam int LONG_STALL_EVERY = 160;  // result beats taken between long out_ready stalls
   localparam int LONG_STALL_CYCLES = 300;
+  localparam int REPEAT_RESET = 4;          // lone core reset that is applied twice
+  localparam real REPEAT_GAP_NS = 2.0;      // from the first release to the second assertion
 
   typedef enum int {RESET_CORE, RESET_FAB, RESET_BOTH} reset_kind_t;
   typedef enum int {CUT_NONE, CUT_WINDOW, CUT_HELD, CUT_CLOSE, CUT_QUIET} cut_state_t;
@@ -647,6 +649,7 @@ module ope_tb;
     int delay_ps;
     bit hold;
     bit early;
+    bit twice;
     bit core;
     bit fabric;
     string kind_name;
@@ -656,6 +659,7 @@ module ope_tb;
     kind_name = fabric ? (core ? "both" : "fabric") : "core";
     hold = (index % 3 == 2);
     early = (index % 2 == 0);
+    twice = (reset_kind == RESET_CORE && index == REPEAT_RESET);
 
     case (reset_kind)
       RESET_CORE: delay_ps = (index % 4) * FAB_PERIOD_PS + (37 + 211 * index) % FAB_PERIOD_PS;
@@ -709,6 +713,18 @@ module ope_tb;
         step_off_edges();
         rst_core_n = 1'b1;
         rst_fab_n = 1'b1;
+
+        // Second pulse while the engine is still leaving the first reset
+        if (twice) begin
+          #(REPEAT_GAP_NS);
+          step_off_edges();
+          rst_core_n = 1'b0;
+          $display("BENCH reset %0d (core) again at %0.3f ns", index, $realtime);
+          #(RESET_NS);
+          step_off_edges();
+          rst_core_n = 1'b1;
+        end
+
         block_released = 1'b1;
         release_time = $realtime;
         if (!early) begin
