@@ -78,7 +78,10 @@ Configuration decoder
   Reads the input FIFO and applies the packet rules of the interface
   specification. It passes the beats of taken ACT and WGT packets to the staging
   loader and writes a tile descriptor (``tile_id``, ``negate``, ``relu``, step
-  count) for the result drain at each END.
+  count) for the result drain at each END. Its four 512-bit stages advance on
+  the ready of a one-beat skid register at its output, not on the staging's
+  ready, which comes from the staging's gated clock. A beat that the staging
+  refuses waits in the skid and is offered first.
 
 Operand staging
   Eight 256 x 128 single-port SRAMs form two halves of four. Each beat of a
@@ -97,7 +100,10 @@ Distribution
   (its 32 bits of the bitmap) and its weight bitmap. It keeps the popcount at
   the end of every 8-bit chunk, and a two-level select (chunk, then bit) turns
   the rank of each entry into its coordinate when a beat is formed, so no
-  register holds the rank of every bitmap bit. A step with no product for the partition is
+  register holds the rank of every bitmap bit. The header's row count (its
+  ones, rounded up to whole value rows) is added in carry-save form in one
+  cycle and finished in the next, so the feeder waits one cycle longer for it
+  than for the other counts. A step with no product for the partition is
   skipped, so a partition's step numbers count only steps with work. A feeder
   sends ``cfg_*`` before the first step of a half that starts a tile and
   ``act_end`` after the last step of a half that ends one.
@@ -256,13 +262,21 @@ Clocking
   ``ope_clock_gate`` with its test enable on ``scan_en``.
 * The SRAM clock pins hang on the register tree, not on a tree of their own,
   because the tree builder would otherwise clock them well before the flops
-  that read them.
+  that read them. Each SRAM gets a buffer of its own, fed from the net above
+  the nearest leaf buffer of its branch (behind its bank gate in the
+  partition), so that it stands at the level of the leaves.
+* Hold is repaired with a 10 ps margin in the partition, for the few
+  picoseconds by which flat timing reads hold inside it worse, and with none at
+  the top, where a margin under 5% derates on a tree of over 300 ps asked for
+  buffers at over 11,000 endpoints.
 
 Scan plan
 ---------
 
 * Mux-D scan, swapped in after the floorplan and stitched by location after the
-  first global placement, with chains by clock domain and never mixed.
+  first global placement, with chains by clock domain and never mixed. Within
+  each half of a chain's strip the flops behind one clock gate stay together,
+  because scan neighbours on different gated branches need hold buffers.
 * Each partition has eight chains on its own ports (``scan_in``,
   ``scan_out`` bits 0 to 7), about 1,660 flops each at two lanes. The top
   passes them to chains 8 p to 8 p + 7 of its ports and adds six chains on
@@ -474,12 +488,20 @@ every side (147.3 x 173.1 um).
 
 The top follows from the partition row. Its core is four partition widths
 plus three channels of 12 um, and its height is the partition, the spine band
-(20 um), a feeder band (20 um), the staging SRAMs (84 um) and the FIFO band
-along the south edge (16 um). With the partition above, the top core is
-625.5 x 313.2 um, 2.0 times as wide as high. The partition pitch is rounded
+(20 um), a feeder band (40 um), the staging SRAMs (84 um) and the FIFO band
+along the south edge (24 um). The partitions use every layer up to M6 and the
+staging SRAMs block M1 to M4, so the top's east-west wires have only the
+bands and M6 over the SRAMs. With feeder and FIFO bands of 20 and 16 um the
+global route of the top overflowed by some 30,000 tracks, nearly all
+horizontal, at both bands on either side of the SRAM group; with 40 and 24 um
+it came to 4,800 (run T13). The partition outline still follows from a band
+of 140 um, so the top core is 639.4 x 347.5 um, 1.83 times as wide as high. The partition pitch is rounded
 down to the 0.144 um grid on which macros are placed, so that no channel grows
 beyond 12 um. The staging SRAMs stand at the centre in four mirrored pairs,
-each pair's pins on a 20 um channel between them.
+each pair's pins on a 20 um channel between them. A soft blockage over each
+channel keeps the placer's logic out of it, and leaves room for repair
+buffers, because logic packed into the channels overflowed the routes at
+their mouths.
 
 Pins of the top follow ``flow/ope_top/pin_order.txt``, which
 ``scripts/pin_order.py`` writes from the rule in the interface

@@ -83,6 +83,18 @@ foreach inst [$block_db getInsts] {
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient
 }
 
+# SRAM CHANNELS
+# The placer packs logic into the channels between the pins of a pair, whose
+# wires then overflow the global routes at both mouths. A soft blockage keeps
+# the placement out and leaves room for the buffers of later repair.
+for {set stripe 0} {$stripe < 4} {incr stripe} {
+  set x1 [expr {$group_left + $stripe * ($pair_width + $outline_sram_back_gap) + $sram_width}]
+  set x2 [expr {$x1 + $outline_sram_channel}]
+  set blockage [odb::dbBlockage_create $block_db [expr {round($x1 * $dbu)}] [expr {round($sram_y * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round(($sram_y + $sram_height) * $dbu)}]]
+  $blockage setSoft
+}
+
 # PINS FROM THE PIN-ORDER FILE
 set pins {}
 set order [open $flow_dir/ope_top/pin_order.txt]

@@ -22,7 +22,11 @@ set scan_exclude {}
 set scan_first_stage {*stage1_q*}
 
 # ROUTING
-set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The partitions take every layer up to M6 over their area and the staging
+# SRAMs take M1 to M4, so east-west wires of the top have only the bands
+# above and below the SRAMs and M6 over them. The upper layers keep more of
+# their tracks than in the partition.
+set route_adjustments {M2 0.35 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # REPAIR MARGINS
