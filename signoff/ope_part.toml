@@ -53,3 +53,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["wgt_column[6]", "wgt_column[13]"]
+reason = "weight columns lie below 64 at two weight lanes (C = 32 L), so the weight FIFO cuts off bit 6 of each lane's column field"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's registers take their reset from the top's synchronized core reset, so the partition has no reset of its own to bypass in test mode; the port keeps the scan interface the same at both levels"
