@@ -160,7 +160,7 @@ synth: part-synth top-synth
 floorplan: part-floorplan top-floorplan
 place: part-place top-place
 views: part-views
-flow: part-place part-views top-place
+flow: part-route part-views top-route
 
 # CHECKS
 check: $(PART)/place.odb $(TOP)/place.odb
@@ -302,9 +302,9 @@ test-bench-random:
 	START_SEEDS="1 2 3" RUNS="reset_core reset_fab reset_both workload" BUILD_DIR=$(BUILD)/tb-random bash tb/run.sh
 
 function-part:
-	$(SIGNOFF) run signoff/ope_part.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-function
+	$(SIGNOFF) run signoff/ope_part.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-function
 function-top:
-	$(SIGNOFF) run signoff/ope_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top-function
+	$(SIGNOFF) run signoff/ope_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top-function
 
 mutants-part:
 	$(SIGNOFF) run signoff/ope_part.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part-mutants
@@ -327,10 +327,10 @@ check-top-slack: $(TOP)/place.odb
 ci: test-model test-primitives test-bench-random function-part function-top
 	$(MAKE) -j 3 mutants-part mutants-top ci-layout
 
-ci-layout: flow check early-part early-top check-part-slack check-top-slack
+ci-layout: flow check early-part early-top check-part-slack check-top-slack check-part-route check-top-route equiv-part equiv-top
 
 # OWN CHECKS ON THE ROUTED LEVELS
-.PHONY: check-part-route check-top-route check-part-cells check-top-cells flat-timing
+.PHONY: check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks flat-timing
 check-part-route: $(PART)/route.odb
 	$(PYTHON) scripts/check_route.py --block ope_part --summary $(PART)/reports/route_summary.txt
 check-top-route: $(TOP)/route.odb
@@ -342,6 +342,12 @@ check-part-cells: $(PART)/final.gds
 	  --utilization $(PART_UTILIZATION)
 check-top-cells: $(TOP)/final.gds
 	$(PYTHON) scripts/check_cells.py --block ope_top --def $(TOP)/final.def --lefs $(TOP_LEFS)
+
+check-part-clocks: $(PART)/route.odb
+	$(PYTHON) scripts/check_clocks.py --block ope_part --report $(PART)/reports/route_clock.txt --periods clk_core=714
+check-top-clocks: $(TOP)/route.odb
+	$(PYTHON) scripts/check_clocks.py --block ope_top --report $(TOP)/reports/route_clock.txt \
+	  --periods clk_core=714 clk_fab=1000
 
 # Flat timing reads the final netlists and parasitics that the sign-off runs
 # of both levels leave behind, one corner and mode a session.
@@ -367,7 +373,8 @@ flat-timing:
 # The partition is signed off first, because the top's check of its levels
 # reads the partition's run. Every own check runs even when one fails.
 .PHONY: signoff signoff-part signoff-top own-checks
-OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells flat-timing
+OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
+  flat-timing
 
 signoff-part: $(PART)/final.gds
 	$(SIGNOFF) run signoff/ope_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
@@ -385,3 +392,81 @@ signoff:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty and SPEF for each corner, the routed netlist and one SDC
+# for each mode, of both levels, collected in one folder.
+TOP_VIEWS = $(TOP)/views/ope_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ope_top_$(corner).lib)
+HANDOFF := $(BUILD)/handoff
+MODES := func shift capture
+
+$(TOP)/views.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb $(TOP_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_top/*.tcl)
+$(TOP)/views/ope_top_%.lib: $(TOP)/views.stamp
+	mkdir -p $(TOP)/views
+	$(top_env) CORNERS=$* VIEW_STAGE=route WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
+	  $(call run_layout,flow/stages/views.tcl,$(TOP)/views_$*.log)
+$(TOP)/views/ope_top.lef: $(TOP)/views/ope_top_ss.lib
+
+# $(1) level, $(2) build folder, $(3) layout environment
+define collect_handoff
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(2)/final.v $(2)/views/$(1).lef $(2)/views/$(1)_*.lib $(2)/views/$(1)_*.spef $(HANDOFF)/$(1)/
+	for mode in $(MODES); do \
+	  $(3) CORNERS=ss MODE_SDC=$(SDC_DIR)/$(1)/$$mode.sdc MODE_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+	  $(call run_layout,scripts/write_mode_sdc.tcl,$(HANDOFF)/$(1)/sdc_$$mode.log) || exit 1; \
+	done
+	rm -f $(HANDOFF)/$(1)/*.log $(HANDOFF)/$(1)/*.log.out
+endef
+
+.PHONY: handoff
+handoff: $(PART)/final.gds $(TOP)/final.gds $(PART_VIEWS) $(TOP_VIEWS)
+	$(call collect_handoff,ope_part,$(PART),$(part_env))
+	$(call collect_handoff,ope_top,$(TOP),$(top_env))
+	cp flow/ope_top/pin_order.txt $(HANDOFF)/ope_top/
+	ls -l $(HANDOFF)/ope_part $(HANDOFF)/ope_top
+
+# EQUIVALENCE
+# The last netlist of the layout against the RTL, in mission mode: scan
+# enable held low, and the scan outputs, which only the chains drive, left out.
+PART_CLOCKS := clk_core
+TOP_CLOCKS := clk_core clk_fab
+EQUIV_HELD := scan_en=0
+EQUIV_REMOVED_OUTPUTS := scan_out
+PART_EQUIV_NETLIST = $(or $(EQUIV_NETLIST),$(PART)/final.v)
+TOP_EQUIV_NETLIST = $(or $(EQUIV_NETLIST),$(TOP)/final.v)
+
+.PHONY: equiv-part equiv-top
+
+$(PART)/final.v: $(PART)/final.gds
+$(TOP)/final.v: $(TOP)/final.gds
+
+# Synthesis runs again to write its inner stages, which guide the check. The
+# run must give the flow's netlist byte for byte, or the hints do not fit.
+$(PART)/equiv-synth/synth.v: $(PART)/synth.v
+	mkdir -p $(PART)/equiv-synth
+	$(call synth_env,$(PART)/equiv-synth,ope_part,$(PART_RTL),$(PART_INC),$(PART_SDC),$(PART_MACRO),,$(PART_KEEP),$(PART_RESETS)) \
+	  SYNTH_STAGES=$(PART)/equiv-synth/stages $(call run_synthesis,$(PART)/equiv-synth)
+	cmp $@ $<
+
+$(TOP)/equiv-synth/synth.v: $(TOP)/synth.v
+	mkdir -p $(TOP)/equiv-synth
+	$(call synth_env,$(TOP)/equiv-synth,ope_top,$(TOP_RTL),$(TOP_INC),$(TOP_SDC),$(TOP_MACRO),ope_part,$(TOP_KEEP),$(TOP_RESETS)) \
+	  SYNTH_STAGES=$(TOP)/equiv-synth/stages $(call run_synthesis,$(TOP)/equiv-synth)
+	cmp $@ $<
+
+# $(1) build folder, $(2) top, $(3) netlist, $(4) RTL, $(5) includes, $(6) macro,
+# $(7) black boxes, $(8) clocks
+equiv_env = EQUIV_TOP=$(2) EQUIV_NETLIST=$(3) EQUIV_RTL="$(4)" EQUIV_INCLUDES="$(5)" \
+  EQUIV_LIBS="$(call cell_libs,SS) $(LIB_DIR)/$(6).lib" EQUIV_BOXES="$(7)" EQUIV_CLOCKS="$(8)" \
+  EQUIV_HELD="$(EQUIV_HELD)" EQUIV_REMOVED_OUTPUTS="$(EQUIV_REMOVED_OUTPUTS)" \
+  EQUIV_HINTS=$(1)/equiv-synth/stages
+
+equiv-part: $(PART_EQUIV_NETLIST) $(PART)/equiv-synth/synth.v
+	$(call equiv_env,$(PART),ope_part,$<,$(PART_RTL),$(PART_INC),$(PART_MACRO),,$(PART_CLOCKS)) \
+	  $(call check_equivalence,$(PART)/equiv)
+
+# The partition is a black box here and is compared at its pins.
+equiv-top: $(TOP_EQUIV_NETLIST) $(TOP)/equiv-synth/synth.v
+	$(call equiv_env,$(TOP),ope_top,$<,$(TOP_RTL),$(TOP_INC),$(TOP_MACRO),ope_part,$(TOP_CLOCKS)) \
+	  $(call check_equivalence,$(TOP)/equiv)

@@ -73,6 +73,16 @@ save_stage route
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 worst_slacks "route"
 report_stage route
+
+# CLOCK TREES
+set clock_report $build_dir/reports/route_clock.txt
+close [open $clock_report w]
+foreach corner $corners {
+  set file [open $clock_report a]
+  puts $file "== corner $corner"
+  close $file
+  report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $clock_report
+}
 set violations [llength [regexp -all -inline -line {^\s*violation type} \
   [read [open $build_dir/reports/route_drc.rpt]]]]
 note "router violations: $violations"
