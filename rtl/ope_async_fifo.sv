@@ -104,10 +104,17 @@ module ope_async_fifo #(
   end
 
   // READ POINTER
+  // The pointer moves when a row enters the read stage, so that row is free
+  // for writing again as soon as its data is held in the stage.
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] write_gray_in_read;
+  logic                    row_waiting;
+  logic                    stage_valid_q;
+  logic                    stage_load;
 
-  assign read_binary_next = read_binary_q + POINTER_BITS'(read_enable);
+  assign row_waiting = read_gray_q != write_gray_in_read;
+  assign stage_load = row_waiting && (!stage_valid_q || read_enable);
+  assign read_binary_next = read_binary_q + POINTER_BITS'(stage_load);
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
@@ -128,11 +135,36 @@ module ope_async_fifo #(
     .q     (write_gray_in_read)
   );
 
-  assign read_valid = read_gray_q != write_gray_in_read;
+  // READ STAGE
+  // The row that the pointer selects is registered beside its storage
+  // before it is offered, because the pointer's select and the read data
+  // would otherwise both cross the south band in one cycle. A row is read
+  // only after its write pointer has crossed, so the mux output is stable
+  // for two read_clk edges before the stage takes it.
+  logic             stage_clk;
+  logic [WIDTH-1:0] stage_data_q;
 
-  // A row is read only after its write pointer has crossed, so the mux output
-  // is stable for two read_clk edges before it is used.
-  assign read_data = storage[read_binary_q[ADDRESS_BITS-1:0]];
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      stage_valid_q <= 1'b0;
+    end else if (!stage_valid_q || read_enable) begin
+      stage_valid_q <= row_waiting;
+    end
+  end
+
+  ope_clock_gate u_stage_gate (
+    .clk_in      (read_clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .clk_out     (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data_q <= storage[read_binary_q[ADDRESS_BITS-1:0]];
+  end
+
+  assign read_valid = stage_valid_q;
+  assign read_data = stage_data_q;
 
   // CHECKS
   always_ff @(posedge write_clk) begin

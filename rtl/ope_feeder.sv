@@ -188,10 +188,11 @@ module ope_feeder
   end
 
   // READ RESPONSE
-  // The staging returns the word two cycles after the grant, and it is
-  // registered here before any use.
+  // The staging returns the word three cycles after the grant, from its own
+  // register, and it is registered here before any use.
   read_tag_t                  tag_granted_q;
   read_tag_t                  tag_reading_q;
+  read_tag_t                  tag_returning_q;
   read_tag_t                  data_tag_q;
   logic [STAGE_WORD_BITS-1:0] data_q;
 
@@ -199,16 +200,18 @@ module ope_feeder
     if (!rst_n) begin
       tag_granted_q <= TAG_NONE;
       tag_reading_q <= TAG_NONE;
+      tag_returning_q <= TAG_NONE;
       data_tag_q <= TAG_NONE;
     end else begin
       tag_granted_q <= read_grant ? request_tag_q : TAG_NONE;
       tag_reading_q <= tag_granted_q;
-      data_tag_q <= tag_reading_q;
+      tag_returning_q <= tag_reading_q;
+      data_tag_q <= tag_returning_q;
     end
   end
 
   always_ff @(posedge clk_feeder) begin
-    if (tag_reading_q != TAG_NONE) begin
+    if (tag_returning_q != TAG_NONE) begin
       data_q <= read_data;
     end
   end

@@ -455,11 +455,21 @@ module ope_staging
     response_sram_q <= granted_sram_q;
   end
 
-  always_comb begin
+  // READ DATA
+  // Each partition's word is selected and registered beside the SRAMs, and
+  // crosses to its feeder in the next cycle, because the SRAM's access time
+  // and the wire to the outer feeders do not fit one cycle together.
+  logic [PARTITIONS-1:0][STAGE_WORD_BITS-1:0] read_data_q;
+
+  always_ff @(posedge clk_stage) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      read_data[p] = sram_data[response_half_q[p]][response_sram_q[p]];
+      if (response_valid_q[p]) begin
+        read_data_q[p] <= sram_data[response_half_q[p]][response_sram_q[p]];
+      end
     end
   end
+
+  assign read_data = read_data_q;
 
   // CHECKS
   logic access_q;
