@@ -374,6 +374,7 @@ flat-timing:
 # reads the partition's run. Every own check runs even when one fails.
 .PHONY: signoff signoff-part signoff-top own-checks
 OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
+  scan-part scan-top xcheck-part xcheck-top \
   flat-timing
 
 signoff-part: $(PART)/final.gds
@@ -470,3 +471,24 @@ equiv-part: $(PART_EQUIV_NETLIST) $(PART)/equiv-synth/synth.v
 equiv-top: $(TOP_EQUIV_NETLIST) $(TOP)/equiv-synth/synth.v
 	$(call equiv_env,$(TOP),ope_top,$<,$(TOP_RTL),$(TOP_INC),$(TOP_MACRO),ope_part,$(TOP_CLOCKS)) \
 	  $(call check_equivalence,$(TOP)/equiv)
+
+# SCAN SHIFT AND UNKNOWN VALUES
+# The scan shift runs on the final netlists of both levels. The top's run
+# builds the top netlist with four copies of the partition netlist, which takes
+# about 13 minutes and 6 GB in Verilator.
+.PHONY: scan-part scan-top xcheck-part xcheck-top
+
+scan-part: $(PART)/final.gds
+	$(PYTHON) scripts/scan_shift.py --netlist $(PART)/final.v --chains $(PART)/reports/scan_chains.txt \
+	  --work $(BUILD)/scan/ope_part --threads $(THREADS)
+
+scan-top: $(PART)/final.gds $(TOP)/final.gds
+	$(PYTHON) scripts/scan_shift.py --netlist $(TOP)/final.v --chains $(TOP)/reports/scan_chains.txt \
+	  --part-netlist $(PART)/final.v --part-chains $(PART)/reports/scan_chains.txt \
+	  --work $(BUILD)/scan/ope_top --threads $(THREADS)
+
+xcheck-part:
+	SIM_SEED=$(SIM_SEED) PYTHON=$(PYTHON) BUILD_DIR=$(BUILD)/xcheck bash tb/xcheck.sh part
+
+xcheck-top:
+	SIM_SEED=$(SIM_SEED) PYTHON=$(PYTHON) BUILD_DIR=$(BUILD)/xcheck bash tb/xcheck.sh top

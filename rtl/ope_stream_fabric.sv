@@ -57,7 +57,11 @@ module ope_stream_fabric
   // state, which keeps the late out_ready off the 513 data enables.
   assign in_ready = in_ready_q & rst_n;
   assign out_valid = slot_valid_q[head_q] & rst_n;
-  assign {out_last, out_data} = slot_data_q[head_q];
+  assign out_data = slot_data_q[head_q][STREAM_BITS-1:0];
+
+  // The slots have no reset, so the last bit is qualified by the valid to
+  // keep it known from reset on.
+  assign out_last = slot_data_q[head_q][STREAM_BITS] & out_valid;
 
   logic in_take;
   logic out_take;
