@@ -15,13 +15,18 @@ def main():
                         help="a setting that the stage depends on, as NAME=VALUE")
     args = parser.parse_args()
 
+    # Files of the build folder are named from its root, so that the same
+    # folder reached by another path keeps its stamps.
+    build_root = args.stamp.resolve().parent.parent
     lines = [f"text {text}" for text in args.text]
     for path in args.files:
         if not path.is_file():
             print(f"stamp: input {path} is missing", file=sys.stderr)
             return 1
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
-        lines.append(f"file {path} {digest}")
+        resolved = path.resolve()
+        name = f"$BUILD/{resolved.relative_to(build_root)}" if resolved.is_relative_to(build_root) else path
+        lines.append(f"file {name} {digest}")
     content = "\n".join(lines) + "\n"
 
     if args.stamp.is_file() and args.stamp.read_text() == content:
