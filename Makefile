@@ -261,7 +261,7 @@ ir-estimate: $(PART)/ir_estimate.txt $(TOP)/ir_estimate.txt
 # Pictures are drawn by OpenROAD itself from the latest stage's DEF, because
 # the layout tool draws none.
 OPENROAD ?= openroad
-STAGE_ORDER := floorplan place cts
+STAGE_ORDER := floorplan place cts route
 latest_stage = $(lastword $(foreach stage,$(STAGE_ORDER),$(if $(wildcard $(1)/$(stage).def),$(stage))))
 
 # $(1) build folder, $(2) LEFs
@@ -374,7 +374,7 @@ flat-timing:
 # reads the partition's run. Every own check runs even when one fails.
 .PHONY: signoff signoff-part signoff-top own-checks
 OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
-  scan-part scan-top xcheck-part xcheck-top \
+  scan-part scan-top xcheck-part xcheck-top power-figures \
   flat-timing
 
 signoff-part: $(PART)/final.gds
@@ -492,3 +492,79 @@ xcheck-part:
 
 xcheck-top:
 	SIM_SEED=$(SIM_SEED) PYTHON=$(PYTHON) BUILD_DIR=$(BUILD)/xcheck bash tb/xcheck.sh top
+
+# POWER FIGURES
+# Standard-cell power of both levels at the typical corner, from the activity
+# of the full_load, idle and quarter runs of the bench on the netlists. The
+# stage's database gives placement-estimated parasitics unless a SPEF of the
+# typical corner is named.
+.PHONY: power-figures power-simulation ir-estimate-power
+POWER := $(BUILD)/power
+POWER_STAGE ?= final
+POWER_TOP_STAGE ?= $(POWER_STAGE)
+POWER_PART_STAGE ?= $(POWER_STAGE)
+POWER_TOP_NETLIST ?= $(TOP)/$(POWER_TOP_STAGE).v
+POWER_PART_NETLIST ?= $(PART)/$(POWER_PART_STAGE).v
+POWER_TOP_ODB ?= $(TOP)/route.odb
+POWER_PART_ODB ?= $(PART)/route.odb
+POWER_TOP_SPEF ?= $(wildcard $(SIGNOFF_OUT)/ope_top/parasitics/TT.spef)
+POWER_PART_SPEF ?= $(wildcard $(SIGNOFF_OUT)/ope_part/parasitics/TT.spef)
+POWER_RUNS := full_load idle quarter
+POWER_SCOPE := ope_power_tb/ope_power_tb/u_bench/dut
+POWER_BENCH := tb/ope_tb.sv $(wildcard tb/power/*) $(wildcard tb/models/*.sv) $(wildcard rtl/models/*.sv) \
+  $(foreach run,$(POWER_RUNS),tests/cases/$(run).in tests/cases/$(run).out)
+
+# The databases come first, because their stages write the netlists.
+$(POWER)/sim/simulation.json: $(if $(POWER_TOP_SPEF),,$(POWER_TOP_ODB)) $(if $(POWER_PART_SPEF),,$(POWER_PART_ODB)) \
+    $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) $(POWER_BENCH) scripts/power_figures.py
+	$(PYTHON) scripts/power_figures.py simulate --netlist $(POWER_TOP_NETLIST) --netlist $(POWER_PART_NETLIST) \
+	  --runs $(POWER_RUNS) --out $(POWER)/sim
+
+# $(1) copy, $(2) scope
+power_jobs = $(foreach run,$(POWER_RUNS),$(run) $(1) $(POWER)/sim/$(run).saif $(2))
+
+# Clocks are propagated once a tree exists. $(1) database or none, $(2)
+# netlist, $(3) SPEF or none, $(4) stage
+power_design = $(if $(1),POWER_ODB=$(1)) $(if $(2),POWER_NETLIST=$(2)) POWER_SPEF=$(3) \
+  POWER_PROPAGATED=$(if $(or $(3),$(filter-out floorplan place,$(4))),1,0)
+
+$(POWER)/ope_part.txt: $(POWER)/sim/simulation.json scripts/power_figures.tcl $(if $(POWER_PART_SPEF),,$(POWER_PART_ODB))
+	$(part_env) CORNERS=tt $(call power_design,$(if $(POWER_PART_SPEF),,$(POWER_PART_ODB)),$(POWER_PART_NETLIST),$(POWER_PART_SPEF),$(POWER_PART_STAGE)) \
+	  POWER_SDC=$(SDC_DIR)/ope_part/func.sdc POWER_MACROS="$(PART_MACRO)" POWER_REPORT=$@ \
+	  POWER_INSTANCES=$(POWER)/ope_part_full_load.tsv POWER_INSTANCES_RUN=full_load \
+	  POWER_JOBS="$(foreach copy,0 1 2 3,$(call power_jobs,u_part$(copy),$(POWER_SCOPE)/u_part$(copy)))" \
+	  $(call run_layout,scripts/power_figures.tcl,$(POWER)/ope_part.log)
+
+$(POWER)/ope_top.txt: $(POWER)/sim/simulation.json scripts/power_figures.tcl $(PART)/views/ope_part_tt.lib \
+    $(if $(POWER_TOP_SPEF),,$(POWER_TOP_ODB))
+	$(top_env) CORNERS=tt $(call power_design,$(if $(POWER_TOP_SPEF),,$(POWER_TOP_ODB)),$(POWER_TOP_NETLIST),$(POWER_TOP_SPEF),$(POWER_TOP_STAGE)) \
+	  POWER_SDC=$(SDC_DIR)/ope_top/func.sdc POWER_MACROS="$(TOP_MACRO) ope_part" POWER_REPORT=$@ \
+	  POWER_INSTANCES=$(POWER)/ope_top_full_load.tsv POWER_INSTANCES_RUN=full_load \
+	  POWER_JOBS="$(call power_jobs,-,$(POWER_SCOPE))" \
+	  $(call run_layout,scripts/power_figures.tcl,$(POWER)/ope_top.log)
+
+power-simulation: $(POWER)/sim/simulation.json
+
+power-figures: $(POWER)/ope_part.txt $(POWER)/ope_top.txt
+	$(PYTHON) scripts/power_figures.py check --simulation $(POWER)/sim/simulation.json \
+	  --report ope_top=$(POWER)/ope_top.txt --report ope_part=$(POWER)/ope_part.txt
+
+# IR ESTIMATE AT FULL LOAD
+# The same estimate with each cell at its full-load power from the figures
+# above, which must come from the estimate's own stage.
+$(PART)/ir_estimate_power.txt: $(PART)/$(IR_STAGE).odb $(POWER)/ope_part.txt scripts/ir_estimate.tcl signoff/ope_part.limits.toml
+	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=signoff/ope_part.limits.toml \
+	  IR_MACRO_MW="$(PART_MACRO) 3.5" IR_PART_REPORT= IR_POWER_FILE=$(POWER)/ope_part_full_load.tsv IR_REPORT=$@ \
+	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate_power.log)
+	@grep '^ir-estimate' $(PART)/ir_estimate_power.log
+
+$(TOP)/ir_estimate_power.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate_power.txt $(POWER)/ope_top.txt scripts/ir_estimate.tcl \
+    signoff/ope_top.limits.toml
+	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=signoff/ope_top.limits.toml \
+	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate_power.txt \
+	  IR_POWER_FILE=$(POWER)/ope_top_full_load.tsv IR_REPORT=$@ \
+	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate_power.log)
+	@grep '^ir-estimate' $(TOP)/ir_estimate_power.log
+
+ir-estimate-power: $(PART)/ir_estimate_power.txt $(TOP)/ir_estimate_power.txt
+	@grep '^engine' $(TOP)/ir_estimate_power.txt

@@ -5,7 +5,14 @@ set stage $::env(IR_STAGE)
 set supply $::env(IR_SUPPLY_V)
 set load_factor $::env(IR_LOAD_FACTOR)
 set activity $::env(IR_ACTIVITY)
-set out_dir $build_dir/ir
+set power_file [expr {[info exists ::env(IR_POWER_FILE)] ? $::env(IR_POWER_FILE) : ""}]
+if {[info exists ::env(IR_REPORT)] && $::env(IR_REPORT) ne ""} {
+  set report_file $::env(IR_REPORT)
+  set out_dir [file rootname $report_file]
+} else {
+  set report_file $build_dir/ir_estimate.txt
+  set out_dir $build_dir/ir
+}
 file mkdir $out_dir
 
 load_stage $stage
@@ -52,10 +59,42 @@ if {[info exists ::env(IR_PART_REPORT)] && $::env(IR_PART_REPORT) ne ""} {
 
 # CELL POWER
 # Every net toggles at the stated activity per clk_core cycle and every
-# clock at its own rate. The result is scaled by the load factor cell by cell.
-set_power_activity -global -activity $activity
+# clock at its own rate, unless IR_POWER_FILE gives each cell its full-load
+# power from the power figures of the same stage. Those figures are taken at
+# the typical corner, which draws more than the slow one, so the estimate
+# errs high. Either way the result is scaled by the load factor cell by cell.
 set scene [sta::cmd_scene]
 set block_db [ord::get_db_block]
+if {$power_file eq ""} {
+  set_power_activity -global -activity $activity
+  set power_text [format "activity %.2f on every net" $activity]
+} else {
+  set figures_file [open $power_file]
+  set figure_header [gets $figures_file]
+  set cell_figures [dict create]
+  while {[gets $figures_file line] >= 0} {
+    lassign [split $line "\t"] name internal switching leakage
+    dict set cell_figures $name [list [expr {1e-3 * $internal}] [expr {1e-3 * $switching}] \
+      [expr {1e-3 * $leakage}] [expr {1e-3 * ($internal + $switching + $leakage)}]]
+  }
+  close $figures_file
+  if {[dict size $cell_figures] == 0} {
+    error "ir: no cell figures in $power_file"
+  }
+  set activity_name [lindex [regexp -inline {run (\S+)} $figure_header] 1]
+  set power_text "[string trimleft $figure_header {# }] from $power_file"
+}
+
+# Internal, switching, leakage and total power of a cell in watts.
+proc cell_power {name} {
+  if {$::power_file eq ""} {
+    return [sta::instance_power [sta::find_instance $name] $::scene]
+  }
+  if {![dict exists $::cell_figures $name]} {
+    error "ir: $name has no figure in $::power_file, which must come from the $::stage stage"
+  }
+  return [dict get $::cell_figures $name]
+}
 
 # CLOCK NETS WITHOUT A TREE
 # Before the tree is built, a clock gate drives every clock pin behind it
@@ -86,8 +125,7 @@ if {$stage in {floorplan place}} {
     if {$driver eq "" || [llength $sinks] == 0 || [dict exists $driver_mw $driver]} {
       continue
     }
-    set sta_driver [sta::find_instance $driver]
-    set mw [expr {1e3 * $load_factor * [lindex [sta::instance_power $sta_driver $scene] 1]}]
+    set mw [expr {1e3 * $load_factor * [lindex [cell_power $driver] 1]}]
     dict set driver_mw $driver $mw
     foreach sink $sinks {
       set share [expr {$mw / [llength $sinks]}]
@@ -118,7 +156,7 @@ foreach inst [$block_db getInsts] {
     if {$sta_inst == "NULL"} {
       continue
     }
-    set mw [expr {1e3 * $load_factor * [lindex [sta::instance_power $sta_inst $scene] 3]}]
+    set mw [expr {1e3 * $load_factor * [lindex [cell_power $name] 3]}]
     if {[dict exists $driver_mw $name]} {
       set mw [expr {$mw - [dict get $driver_mw $name]}]
     }
@@ -231,10 +269,14 @@ foreach net {VDD VSS} {
 }
 
 # REPORT
-set report [open $build_dir/ir_estimate.txt w]
-puts $report [format "block %s stage %s corner %s supply_v %.3f load_factor %.2f activity %.2f limit_pct %.2f cell_mw %.3f macro_mw %.3f total_mw %.3f" \
-  $block $stage $main_corner $supply $load_factor $activity $limit_pct $cell_mw $macros_mw $total_mw]
+if {$power_file eq ""} {
+  set activity_name [format %.2f $activity]
+}
+set report [open $report_file w]
+puts $report [format "block %s stage %s corner %s supply_v %.3f load_factor %.2f activity %s limit_pct %.2f cell_mw %.3f macro_mw %.3f total_mw %.3f" \
+  $block $stage $main_corner $supply $load_factor $activity_name $limit_pct $cell_mw $macros_mw $total_mw]
 puts $report "sources: $source_text"
+puts $report "cell power: $power_text"
 puts $report "cells with power: $cells"
 puts $report [format "clock power moved from drivers to sinks: %.3f mW on %d nets" $moved_mw $moved_nets]
 puts $report [format "%-5s %10s %9s %9s %8s  %s" rail drop_mv drop_pct limit_pct pins result]
