@@ -25,16 +25,33 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
 class Misses:
-    def __init__(self):
+    """Results of one level; a miss that signoff/pending lists is open, not failed."""
+
+    def __init__(self, block="", pending=pathlib.Path("signoff/pending")):
         self.items = []
+        self.block = block
+        self.listed = set()
+        if pending.exists():
+            self.listed = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()}
 
     def check(self, name, passed, detail):
         self.items.append((name, passed, detail))
 
     def report(self):
+        failed = False
         for name, passed, detail in self.items:
-            print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
-        return all(passed for _, passed, _ in self.items)
+            key = f"floorplan_{name.replace(' ', '_')}_{self.block}"
+            if key in self.listed and passed:
+                verdict, failed = "FAIL", True
+                detail += f" (met: remove the row {key})"
+            elif key in self.listed:
+                verdict = "OPEN"
+                detail += f" (listed as {key})"
+            else:
+                verdict = "PASS" if passed else "FAIL"
+                failed |= not passed
+            print(f"{verdict}  {name:<22} {detail}")
+        return not failed
 
 
 def read_lefs(paths):
@@ -418,7 +435,7 @@ def main():
     design = read_def(args.build / f"{args.stage}.def")
     settings = read_settings(args.flow / args.block / "setup.tcl")
     settings.update(read_settings(args.flow / args.block / "outline.tcl"))
-    misses = Misses()
+    misses = Misses(args.block)
 
     components = design["components"]
     unknown = sorted({item["master"] for item in components.values() if item["master"] not in macros})
