@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b.*\+\s+(PLACED|FIXED|FIRM)\b")
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 ROW = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
 
 
@@ -49,9 +49,11 @@ def main():
     sizes, sites = lef_sizes(args.lefs)
     units = None
     core_area = 0.0
+    rows = []
     cells = slvt = 0
     cell_area = macro_area = 0.0
     unknown = set()
+    macros = []
     in_components = False
     for line in args.def_file.read_text().splitlines():
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -61,8 +63,11 @@ def main():
             if site is None:
                 unknown.add(match.group(1))
                 continue
-            columns, rows = int(match.group(4)), int(match.group(5))
-            core_area += columns * rows * site[0] * site[1]
+            columns, count = int(match.group(4)), int(match.group(5))
+            x, y = int(match.group(2)), int(match.group(3))
+            step_x, step_y = int(match.group(6)), int(match.group(7))
+            rows.append((x, y, x + columns * max(step_x, 1), y + count * max(step_y, 1)))
+            core_area += columns * count * site[0] * site[1]
         elif line.startswith("COMPONENTS"):
             in_components = True
         elif line.startswith("END COMPONENTS"):
@@ -82,7 +87,20 @@ def main():
                 slvt += master.endswith("_ASAP7_75t_SL")
                 cell_area += width * height
             else:
-                macro_area += width * height
+                macros.append((int(match.group(3)), int(match.group(4)), master))
+    # The core is the box of the rows. Macros count only where they lie in
+    # it, so that a top's hardened partitions, which stand outside its rows,
+    # are left out.
+    if rows:
+        core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+        core_area = (core[2] - core[0]) * (core[3] - core[1]) / (units * units)
+        for x, y, master in macros:
+            width, height = sizes[master]
+            overlap_x = min(x + width * units, core[2]) - max(x, core[0])
+            overlap_y = min(y + height * units, core[3]) - max(y, core[1])
+            if overlap_x > 0 and overlap_y > 0:
+                macro_area += overlap_x * overlap_y / (units * units)
+
     failed = False
     if units is None or core_area == 0 or cells == 0:
         print(f"FAIL {args.block}: no units, rows or cells read from {args.def_file}")
