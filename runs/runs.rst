@@ -1,10 +1,13 @@
 Runs
 ====
 
-One row a run that decided something. Slacks are at SS with ideal clocks,
-5% derates and the setup uncertainty, from ``reports/place.txt`` of the
-stage. Hold before the clock tree is only indicative. Overflow and DRC counts
-come with routing, which no run has reached yet.
+One row a run that decided something. Slacks are at SS with 5% derates and
+the setup uncertainty: with ideal clocks from ``reports/place.txt`` up to
+placement, and after the tree and repair from ``reports/route_summary.txt``
+for routed and global-routed runs (global routes estimated, routed runs
+extracted by the flow). Hold before the clock tree is only indicative.
+Overflow is the global route's in tracks, DRC the router's violations, and
+area the cells and macros over the core as the layout tool reports it.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +188,80 @@ come with routing, which no run has reached yet.
      - n/a
      - 67%
      - Placement trials
+   * - P7
+     - d0482f5
+     - ope_part
+     - routed
+     - +12.6
+     - 0
+     - +27.1
+     - not kept
+     - 0
+     - 53%
+     - First routing pass
+   * - P8
+     - a776806
+     - ope_part
+     - routed
+     - +18.1
+     - 0
+     - +29.4
+     - 35
+     - 0
+     - 13,892 um2, 53%
+     - First routing pass
+   * - T11
+     - d0482f5
+     - ope_top
+     - global route
+     - -465.1
+     - -243,749
+     - -53.2
+     - 29,718
+     - n/a
+     - n/a
+     - First routing pass
+   * - T12
+     - a776806
+     - ope_top
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 62,843
+     - n/a
+     - n/a
+     - First routing pass
+   * - T13
+     - 412c1b7
+     - ope_top
+     - global route
+     - -188.3
+     - -79,082
+     - +22.0
+     - 4,782
+     - n/a
+     - n/a
+     - First routing pass
+   * - T14
+     - c1c0dbd
+     - ope_top
+     - routed
+     - -90.7
+     - -19,478
+     - +16.1
+     - 2,760
+     - 0
+     - 142,210 um2, 64%
+     - First routing pass
+   * - T15
+     - a032b54
+     - ope_top
+     - routed
+     - +0.5
+     - 0
+     - +21.3
+     - 3,027
+     - 0
+     - 142,984 um2, 64%
+     - First routing pass
