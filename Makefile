@@ -371,16 +371,18 @@ flat-timing:
 
 # SIGN-OFF OF BOTH LEVELS
 # The partition is signed off first, because the top's check of its levels
-# reads the partition's run. Every own check runs even when one fails.
+# reads the partition's run. Both runs record their main figures in
+# runs/signoff.csv, which the record check of the next run compares with.
+# Every own check runs even when one fails.
 .PHONY: signoff signoff-part signoff-top own-checks
 OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
   scan-part scan-top xcheck-part xcheck-top power-figures \
   flat-timing
 
 signoff-part: $(PART)/final.gds
-	$(SIGNOFF) run signoff/ope_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
+	$(SIGNOFF) run signoff/ope_part.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
 signoff-top: $(TOP)/final.gds
-	$(SIGNOFF) run signoff/ope_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
+	$(SIGNOFF) run signoff/ope_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
