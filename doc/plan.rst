@@ -67,7 +67,10 @@ Input FIFO
   ``clk_fab`` and read on ``clk_core``. Gray pointers cross through two-flop
   synchronizers. The storage is bit-sliced along the south edge, each byte slice
   above its own pins, and the pointer logic is at the centre with the
-  handshakes.
+  handshakes. The row that the read pointer selects moves into a read stage
+  beside the storage, and is offered from there, so the pointer's select and
+  the read data never cross the band in one cycle. The pointer moves when a
+  row enters the stage, which frees the row for writing.
 
 Fabric-side stream control
   The fabric side keeps the input in-packet bit and the output in-packet bit,
@@ -92,6 +95,8 @@ Operand staging
   might not fit (a WGT of 5 rows is assumed at the ACT header), when the tile
   ends, or when it holds at least one step and a feeder waits with no sealed
   half. The loader takes the other half once all four feeders have released it.
+  Each partition's read word is selected and registered beside the SRAMs and
+  reaches its feeder three cycles after the grant.
 
 Distribution
   Four feeders, one per partition, each with its own read pointers into the
