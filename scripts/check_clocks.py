@@ -32,9 +32,16 @@ def main():
         elif match := CLOCK.match(line):
             clock = match.group(1)
         elif corner and clock and (match := LATENCY.match(line)):
-            found.setdefault((corner, clock), {})["latency"] = (float(match.group(1)), float(match.group(2)))
+            # A clock has a block for each edge pair (rise and fall): keep
+            # the earliest and latest insertion and the largest skew of all.
+            figures = found.setdefault((corner, clock), {})
+            low, high = float(match.group(1)), float(match.group(2))
+            if "latency" in figures:
+                low, high = min(low, figures["latency"][0]), max(high, figures["latency"][1])
+            figures["latency"] = (low, high)
         elif corner and clock and (match := SKEW.match(line)):
-            found.setdefault((corner, clock), {})["skew"] = float(match.group(1))
+            figures = found.setdefault((corner, clock), {})
+            figures["skew"] = max(float(match.group(1)), figures.get("skew", float("-inf")))
 
     failed = False
     for corner in args.corners:
