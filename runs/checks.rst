@@ -34,3 +34,20 @@ it should. The bad inputs were made in scratch copies outside the repository.
    * - the testbench, test-mode reset check
      - the test-mode bypass of the fabric reset synchronizer removed
      - run ``reset_fab`` failed
+   * - ``scripts/check_route.py``
+     - copies of the routed partition's summary with 3 router violations,
+       with the SS setup slack set to -5.2 ps, and with the unrouted-net
+       line removed
+     - FAIL on the changed line in each, exit 1; the real summary passes
+   * - ``scripts/check_cells.py``
+     - the routed partition judged at an SLVT bound of 10%, and with a
+       pending list that holds a row for its met SLVT share
+     - FAIL on the share (12.0% over 10%) and FAIL on the needless row
+   * - ``scripts/check_clocks.py``
+     - the routed partition's clock report judged at a skew bound of 2% of
+       the period, a copy without its FF corner, and the routed top without
+       its pending row for the clk_core skew
+     - FAIL at both corners (69.6 and 45.7 ps over 14.3 ps), FAIL for
+       the missing corner, and FAIL on the top's skew (120.3 and 90.7 ps). Reading the real report beside the output showed
+       that the first version took only the last edge pair of each clock; it
+       now keeps the largest skew of both

@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from pending import PENDING, pending_keys, verdict
+
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\b.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 ROW = re.compile(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
@@ -41,6 +43,7 @@ def main():
     parser.add_argument("--slvt-max", type=float, default=28.0, help="largest SLVT share of the cells, percent")
     parser.add_argument("--utilization", type=float, help="utilization the floorplan aims at, percent")
     parser.add_argument("--tolerance", type=float, default=3.0, help="allowed distance from that aim, points")
+    parser.add_argument("--pending", default=PENDING, type=Path)
     args = parser.parse_args()
 
     if not args.def_file.exists():
@@ -109,10 +112,11 @@ def main():
         print(f"FAIL {args.block}: no LEF size for {' '.join(sorted(unknown)[:10])}")
         failed = True
 
+    keys = pending_keys(args.pending)
     share = 100.0 * slvt / cells
-    verdict = "PASS" if share <= args.slvt_max else "FAIL"
-    failed |= verdict == "FAIL"
-    print(f"{verdict} {args.block} slvt_share: {share:.1f}% of {cells} cells ({slvt} SLVT), at most {args.slvt_max:.0f}%")
+    word, bad, note = verdict(share <= args.slvt_max, f"slvt_share_{args.block}", keys)
+    failed |= bad
+    print(f"{word} {args.block} slvt_share: {share:.1f}% of {cells} cells ({slvt} SLVT), at most {args.slvt_max:.0f}%{note}")
 
     utilization = 100.0 * (cell_area + macro_area) / core_area
     line = (f"{args.block} utilization: {utilization:.1f}% (cells and taps {cell_area:.0f} um2, "
@@ -120,9 +124,10 @@ def main():
     if args.utilization is None:
         print(f"INFO {line}")
     else:
-        verdict = "PASS" if abs(utilization - args.utilization) <= args.tolerance else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"{verdict} {line}, aim {args.utilization:.0f}% +- {args.tolerance:.0f}")
+        word, bad, note = verdict(abs(utilization - args.utilization) <= args.tolerance,
+                                  f"utilization_{args.block}", keys)
+        failed |= bad
+        print(f"{word} {line}, aim {args.utilization:.0f}% +- {args.tolerance:.0f}{note}")
     return 1 if failed else 0
 
 

@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+from pending import PENDING, pending_keys, verdict
+
 CORNER = re.compile(r"^== corner (\S+)$")
 CLOCK = re.compile(r"^Clock (\S+)$")
 LATENCY = re.compile(r"^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$")
@@ -18,6 +20,7 @@ def main():
     parser.add_argument("--periods", nargs="+", required=True, help="CLOCK=PS for every clock of the level")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--skew-share", type=float, default=0.10, help="largest skew as a share of the period")
+    parser.add_argument("--pending", default=PENDING, type=Path)
     args = parser.parse_args()
 
     periods = dict((name, float(value)) for name, value in (item.split("=") for item in args.periods))
@@ -43,6 +46,7 @@ def main():
             figures = found.setdefault((corner, clock), {})
             figures["skew"] = max(float(match.group(1)), figures.get("skew", float("-inf")))
 
+    keys = pending_keys(args.pending)
     failed = False
     for corner in args.corners:
         for clock, period in periods.items():
@@ -53,10 +57,10 @@ def main():
                 continue
             low, high = figures["latency"]
             bound = args.skew_share * period
-            verdict = "PASS" if figures["skew"] <= bound else "FAIL"
-            failed |= verdict == "FAIL"
-            print(f"{verdict} {args.block} {clock} {corner}: insertion {low:.1f} to {high:.1f} ps, "
-                  f"skew {figures['skew']:.1f} ps, at most {bound:.1f} ps")
+            word, bad, note = verdict(figures["skew"] <= bound, f"clock_skew_{clock}_{args.block}", keys)
+            failed |= bad
+            print(f"{word} {args.block} {clock} {corner}: insertion {low:.1f} to {high:.1f} ps, "
+                  f"skew {figures['skew']:.1f} ps, at most {bound:.1f} ps{note}")
     return 1 if failed else 0
 
 
