@@ -51,3 +51,12 @@ it should. The bad inputs were made in scratch copies outside the repository.
        the missing corner, and FAIL on the top's skew (120.3 and 90.7 ps). Reading the real report beside the output showed
        that the first version took only the last edge pair of each clock; it
        now keeps the largest skew of both
+   * - ``tb/xcheck.sh``
+     - the top with ``out_last`` taken straight from the output slots, which
+       have no reset (the state before the check found it)
+     - FAIL, exit 1, ``XCHECK ERROR ... out_last is x`` at each edge from
+       the reset's release on
+   * - ``scripts/scan_shift.py``
+     - a copy of the routed partition's netlist with the scan enable of one
+       flop (``act_enable_q[0]``) tied low
+     - FAIL, exit 1, mismatches on chain 4 only
