@@ -166,17 +166,42 @@ module ope_async_fifo #(
   assign read_valid = stage_valid_q;
   assign read_data = stage_data_q;
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit write_reset_seen = 1'b0;
+  int unsigned write_reset_edges = 0;
+  always_ff @(posedge write_clk) begin
+    write_reset_edges <= (write_clear) ? write_reset_edges + 1 : 0;
+    if (write_reset_edges >= 6) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+  bit read_reset_seen = 1'b0;
+  int unsigned read_reset_edges = 0;
+  always_ff @(posedge read_clk) begin
+    read_reset_edges <= (read_clear) ? read_reset_edges + 1 : 0;
+    if (read_reset_edges >= 6) begin
+      read_reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge write_clk) begin
-    if (!write_clear) begin
+    if (write_reset_seen && !write_clear) begin
       assert (!write_enable || write_ready);
     end
   end
 
   always_ff @(posedge read_clk) begin
-    if (!read_clear) begin
+    if (read_reset_seen && !read_clear) begin
       assert (!read_enable || read_valid);
     end
   end
+`endif
 
 endmodule

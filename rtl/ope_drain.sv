@@ -143,18 +143,35 @@ module ope_drain
   assign result_last = last_q;
   assign result_data = data_q;
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk_core) begin
+    reset_edges <= (!rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (source_q == (in_packet_q ? PARTITIONS'(1) << part_select : '0));
     end
   end
 
   // The last pair of each partition in a tile ends with its res_last.
   always_ff @(posedge clk_core) begin
-    if (rst_n && data_write) begin
+    if (reset_seen && rst_n && data_write) begin
       assert (pair_last[part_select] == (beat_number_q > LAST_BEAT - BEAT_NUMBER_BITS'(PARTITIONS)));
     end
   end
+`endif
 
 endmodule

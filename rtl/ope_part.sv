@@ -323,14 +323,6 @@ module ope_part
       .next_step_onehot (bank_next_step[b]),
       .pending          (bank_pending[b])
     );
-
-    // Every grant is of the step that the bank serves, and that step only
-    // moves forward, so each address is written in step order.
-    always_ff @(posedge clk_core) begin
-      if (rst_n[RESET_STEPS] && transfer_valid[b]) begin
-        assert (transfer_entry[b][ENTRY_BITS-1 -: STEP_BITS] == bank_step[b]);
-      end
-    end
   end
 
   ope_part_crossbar u_crossbar (
@@ -438,11 +430,38 @@ module ope_part
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk_core) begin
+    reset_edges <= (!rst_n[RESET_TOP] && !rst_n[RESET_STEPS]) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Every grant is of the step that the bank serves, and that step only
+  // moves forward, so each address is written in step order.
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (reset_seen && rst_n[RESET_STEPS] && transfer_valid[b]) begin
+        assert (transfer_entry[b][ENTRY_BITS-1 -: STEP_BITS] == bank_step[b]);
+      end
+    end
+  end
+
   // No bank memory is enabled while the partition has no work
   always_ff @(posedge clk_core) begin
-    if (rst_n[RESET_TOP] && !partition_busy) begin
+    if (reset_seen && rst_n[RESET_TOP] && !partition_busy) begin
       assert (bank_read_enable == '0 && bank_write_enable == '0);
     end
   end
+`endif
 
 endmodule

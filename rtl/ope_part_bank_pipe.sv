@@ -192,10 +192,26 @@ module ope_part_bank_pipe
   assign busy = transfer_valid || x_valid || x_drain || d_valid || (|stage_valid) || last_valid;
 
   // HAZARD CHECKS
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk) begin
+    reset_edges <= (!rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Operations granted one to three cycles apart never share an address,
   // and a repeat address at four to six cycles belongs to a later step.
   always_ff @(posedge clk) begin
-    if (rst_n && transfer_valid) begin
+    if (reset_seen && rst_n && transfer_valid) begin
       assert (!(x_valid && x_address == transfer_address));
       assert (!(d_valid && d_address == transfer_address));
       assert (!(stage_valid[1] && stage_address[1] == transfer_address));
@@ -205,10 +221,11 @@ module ope_part_bank_pipe
         end
       end
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(w_valid && clear_write));
       assert (!(transfer_valid && drain_read));
     end
   end
+`endif
 
 endmodule

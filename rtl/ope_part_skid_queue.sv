@@ -301,13 +301,30 @@ module ope_part_skid_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk) begin
+    reset_edges <= (!rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A hole never requests, so no entry is granted twice
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int i = 0; i < WINDOW; i++) begin
         assert (!hole[i] || slot_request[i] == '0);
       end
     end
   end
+`endif
 
 endmodule

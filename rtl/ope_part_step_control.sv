@@ -251,11 +251,28 @@ module ope_part_step_control
   assign busy = state == CLEAR || state == ENDING || state == DRAIN || act_count != '0 || cfg_pending || act_credits_owed != '0
              || act_credit || wgt_credit || cfg_credit;
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk) begin
+    reset_edges <= (!rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // An entry of the write pointer is never overwritten before it is freed
   always_ff @(posedge clk) begin
-    if (rst_n && act_write) begin
+    if (reset_seen && rst_n && act_write) begin
       assert (act_count < (INDEX_BITS+1)'(ACT_DEPTH) || freed != '0);
     end
   end
+`endif
 
 endmodule

@@ -482,10 +482,26 @@ module ope_staging
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk) begin
+    reset_edges <= (!rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No SRAM is enabled in a cycle without a write or a granted read. Reads go
   // to sealed halves only, and never meet a write.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(|port_enable_q) || access_q);
       assert (!write_now || (open_q && !sealed_q[load_half_q]));
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -493,5 +509,6 @@ module ope_staging
       end
     end
   end
+`endif
 
 endmodule

@@ -229,13 +229,30 @@ module ope_stream
     .read_data        (output_data)
   );
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk_core) begin
+    reset_edges <= (!core_rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   // No beat leaves or enters the core-side FIFO ends while the core is in reset.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (reset_seen && !core_rst_n) begin
       assert (!beat_take);
       assert (!result_write);
     end
   end
+`endif
 
 endmodule

@@ -181,12 +181,29 @@ module ope_stream_fabric
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks judge state that only a reset defines, so in simulation they
+  // start once the reset has been seen for six clock edges in a row: before
+  // it, from a random start, every register may hold anything, and a reset
+  // passes through up to six registers on its way here, whose random start
+  // values can make a false pulse of five edges at most. Synthesis reads none
+  // of this.
+  bit reset_seen = 1'b0;
+  int unsigned reset_edges = 0;
+  always_ff @(posedge clk_fab) begin
+    reset_edges <= (!rst_n) ? reset_edges + 1 : 0;
+    if (reset_edges >= 6) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk_fab) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!in_ready_q || (state_q == RUN && !hold_request_q));
       assert (!output_read || !hold_request_q);
     end
   end
+`endif
 
 endmodule

@@ -63,12 +63,11 @@ timed() {
 
 # RANDOM START
 # START_SEEDS="1 2 3" starts every flip-flop and memory at random values. The
-# RTL's own assertions are left out there, because they judge internal state
-# that only the reset defines; the bench's checks on the ports all stay.
+# RTL's own assertions stay on: each starts once its module has seen a reset.
 build_options=()
 run_options=()
 if [[ -n ${START_SEEDS:-} ]]; then
-  build_options=(--x-initial unique --x-assign unique --no-assert)
+  build_options=(--x-initial unique --x-assign unique)
 fi
 
 # VERILATOR
