@@ -381,8 +381,21 @@ OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells 
 
 signoff-part: $(PART)/final.gds
 	$(SIGNOFF) run signoff/ope_part.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
-signoff-top: $(TOP)/final.gds
+signoff-top: $(TOP)/final.gds bump-sources
 	$(SIGNOFF) run signoff/ope_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
+
+# SUPPLY FEED POINTS OF THE TOP
+# The sign-off command's IR check feeds the top at its bumps, on the same grid
+# as the IR estimate. The points stand in signoff/ope_top_sources.toml, which
+# is generated from the routed top; this target writes them again and fails
+# when the committed file differs.
+.PHONY: bump-sources
+BUMP_SOURCES := signoff/ope_top_sources.toml
+bump-sources: $(TOP)/final.gds
+	$(PYTHON) scripts/bump_sources.py --def $(TOP)/final.def --pitch $(IR_BUMP_PITCH) --size $(IR_BUMP_SIZE) \
+	  --out $(BUILD)/ope_top_sources.toml
+	@cmp -s $(BUILD)/ope_top_sources.toml $(BUMP_SOURCES) || \
+	  { echo "FAIL $(BUMP_SOURCES) differs from the routed top: copy $(BUILD)/ope_top_sources.toml over it"; exit 1; }
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
