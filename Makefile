@@ -235,6 +235,9 @@ top-cts: top-place $(TOP)/cts.odb
 # The estimate runs at the slow corner, whose supply is the one that the
 # drop limits are shares of. SRAM figures are full-load milliwatts each.
 IR_STAGE ?= place
+# The limits files give each level its share of the drop.
+PART_IR_LIMITS ?= signoff/ope_part.limits.toml
+TOP_IR_LIMITS ?= signoff/ope_top.limits.toml
 IR_SUPPLY_V ?= 0.63
 IR_LOAD_FACTOR ?= 1.25
 IR_ACTIVITY ?= 0.2
@@ -244,13 +247,13 @@ IR_SETTINGS = CORNERS=ss IR_STAGE=$(IR_STAGE) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LOAD
   IR_ACTIVITY=$(IR_ACTIVITY) IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE)
 
 $(PART)/ir_estimate.txt: $(PART)/$(IR_STAGE).odb scripts/ir_estimate.tcl signoff/ope_part.limits.toml
-	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=signoff/ope_part.limits.toml \
+	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=$(PART_IR_LIMITS) \
 	  IR_MACRO_MW="$(PART_MACRO) 3.5" IR_PART_REPORT= \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate.log)
 	@grep '^ir-estimate' $(PART)/ir_estimate.log
 
 $(TOP)/ir_estimate.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate.txt scripts/ir_estimate.tcl signoff/ope_top.limits.toml
-	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=signoff/ope_top.limits.toml \
+	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
 	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate.txt \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate.log)
 	@grep '^ir-estimate' $(TOP)/ir_estimate.log
@@ -568,14 +571,14 @@ power-figures: $(POWER)/ope_part.txt $(POWER)/ope_top.txt
 # The same estimate with each cell at its full-load power from the figures
 # above, which must come from the estimate's own stage.
 $(PART)/ir_estimate_power.txt: $(PART)/$(IR_STAGE).odb $(POWER)/ope_part.txt scripts/ir_estimate.tcl signoff/ope_part.limits.toml
-	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=signoff/ope_part.limits.toml \
+	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=$(PART_IR_LIMITS) \
 	  IR_MACRO_MW="$(PART_MACRO) 3.5" IR_PART_REPORT= IR_POWER_FILE=$(POWER)/ope_part_full_load.tsv IR_REPORT=$@ \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate_power.log)
 	@grep '^ir-estimate' $(PART)/ir_estimate_power.log
 
 $(TOP)/ir_estimate_power.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate_power.txt $(POWER)/ope_top.txt scripts/ir_estimate.tcl \
     signoff/ope_top.limits.toml
-	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=signoff/ope_top.limits.toml \
+	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
 	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate_power.txt \
 	  IR_POWER_FILE=$(POWER)/ope_top_full_load.tsv IR_REPORT=$@ \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate_power.log)

@@ -60,3 +60,9 @@ it should. The bad inputs were made in scratch copies outside the repository.
      - a copy of the routed partition's netlist with the scan enable of one
        flop (``act_enable_q[0]``) tied low
      - FAIL, exit 1, mismatches on chain 4 only
+   * - ``scripts/ir_estimate.tcl``
+     - the placed partition's estimate held to a scratch limits file of
+       0.1% (``PART_IR_LIMITS``)
+     - FAIL, exit 1: ``ir: drop over the limit on ope_part VDD, ope_part
+       VSS`` at 0.30% and 0.31%; before this, the script only marked a rail
+       ``over`` in its report and passed

@@ -281,9 +281,13 @@ puts $report "cells with power: $cells"
 puts $report [format "clock power moved from drivers to sinks: %.3f mW on %d nets" $moved_mw $moved_nets]
 puts $report [format "%-5s %10s %9s %9s %8s  %s" rail drop_mv drop_pct limit_pct pins result]
 set summary {}
+set over {}
 foreach {net drop pins} $results {
   set pct [expr {100.0 * $drop / $supply}]
   set verdict [expr {$pct <= $limit_pct ? "within" : "over"}]
+  if {$verdict eq "over"} {
+    lappend over "$block $net"
+  }
   puts $report [format "%-5s %10.3f %9.3f %9.2f %8d  %s" $net [expr {1e3 * $drop}] $pct $limit_pct $pins $verdict]
   lappend summary [format "%s %.2f mV (%.3f%%)" $net [expr {1e3 * $drop}] $pct]
 }
@@ -299,7 +303,15 @@ if {[info exists part_drops]} {
     set engine_pct [expr {0.1 * $engine_mv / $supply}]
     puts $report [format "engine %s %.3f mV (%.3f%%) of %.2f%%: %s" $net $engine_mv $engine_pct $engine_limit \
       [expr {$engine_pct <= $engine_limit ? "within" : "over"}]]
+    if {$engine_pct > $engine_limit} {
+      lappend over "engine $net"
+    }
   }
 }
 close $report
 puts [format "ir-estimate %s: %s, limit %.1f%%, %.1f mW" $block [join $summary ", "] $limit_pct $total_mw]
+
+# A drop over its limit fails the run, after the report is written.
+if {[llength $over] > 0} {
+  error "ir: drop over the limit on [join $over {, }] (see $report_file)"
+}
