@@ -379,7 +379,7 @@ flat-timing:
 # Every own check runs even when one fails.
 .PHONY: signoff signoff-part signoff-top own-checks
 OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
-  scan-part scan-top xcheck-part xcheck-top power-figures \
+  scan-part scan-top xcheck-part xcheck-top power-figures ir-estimate-final \
   flat-timing
 
 signoff-part: $(PART)/final.gds
@@ -586,3 +586,8 @@ $(TOP)/ir_estimate_power.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate_power.t
 
 ir-estimate-power: $(PART)/ir_estimate_power.txt $(TOP)/ir_estimate_power.txt
 	@grep '^engine' $(TOP)/ir_estimate_power.txt
+
+# The estimate on the routed layouts, as the sign-off target runs it.
+.PHONY: ir-estimate-final
+ir-estimate-final:
+	$(MAKE) ir-estimate-power IR_STAGE=route

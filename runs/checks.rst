@@ -61,8 +61,9 @@ it should. The bad inputs were made in scratch copies outside the repository.
        flop (``act_enable_q[0]``) tied low
      - FAIL, exit 1, mismatches on chain 4 only
    * - ``scripts/ir_estimate.tcl``
-     - the placed partition's estimate held to a scratch limits file of
-       0.1% (``PART_IR_LIMITS``)
-     - FAIL, exit 1: ``ir: drop over the limit on ope_part VDD, ope_part
-       VSS`` at 0.30% and 0.31%; before this, the script only marked a rail
-       ``over`` in its report and passed
+     - the routed top's estimate at 1.25 times full-load power held to a
+       scratch limits file of 0.1% for the top (``TOP_IR_LIMITS``), which
+       makes the engine's bound 1.1%
+     - FAIL, exit 1: ``ir: drop summed over the levels is over the limit on
+       engine VDD, engine VSS`` at 2.36% and 2.71%; before this, the script
+       only marked a rail ``over`` in its report and passed

@@ -280,13 +280,16 @@ puts $report "cell power: $power_text"
 puts $report "cells with power: $cells"
 puts $report [format "clock power moved from drivers to sinks: %.3f mW on %d nets" $moved_mw $moved_nets]
 puts $report [format "%-5s %10s %9s %9s %8s  %s" rail drop_mv drop_pct limit_pct pins result]
+# The requirement holds the drop summed over the levels, so only the
+# engine's sum fails the run; a level over its own share is reported.
 set summary {}
 set over {}
+set over_share {}
 foreach {net drop pins} $results {
   set pct [expr {100.0 * $drop / $supply}]
   set verdict [expr {$pct <= $limit_pct ? "within" : "over"}]
   if {$verdict eq "over"} {
-    lappend over "$block $net"
+    lappend over_share "$block $net"
   }
   puts $report [format "%-5s %10.3f %9.3f %9.2f %8d  %s" $net [expr {1e3 * $drop}] $pct $limit_pct $pins $verdict]
   lappend summary [format "%s %.2f mV (%.3f%%)" $net [expr {1e3 * $drop}] $pct]
@@ -311,7 +314,10 @@ if {[info exists part_drops]} {
 close $report
 puts [format "ir-estimate %s: %s, limit %.1f%%, %.1f mW" $block [join $summary ", "] $limit_pct $total_mw]
 
-# A drop over its limit fails the run, after the report is written.
+# A sum over its limit fails the run, after the report is written.
+if {[llength $over_share] > 0} {
+  puts "ir-estimate note: over the level's share on [join $over_share {, }] (see $report_file)"
+}
 if {[llength $over] > 0} {
-  error "ir: drop over the limit on [join $over {, }] (see $report_file)"
+  error "ir: drop summed over the levels is over the limit on [join $over {, }] (see $report_file)"
 }
