@@ -67,6 +67,15 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $port_budget $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_out
 
+# In the functional and capture modes scan_en is held at 0, so no scan input
+# is taken through a flop's SI pin, and only the hold checks of those paths
+# stay. The equivalence proofs of both routed netlists against the RTL, with
+# scan_en at 0 and the scan outputs left out, show that no register then
+# depends on a scan input.
+if {$ope_mode in {func capture}} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+
 # Scan outputs are observed only while shifting. In the other modes the last
 # flop of a chain toggles with functional data that nothing samples, so only
 # their hold check is kept there.
@@ -75,11 +84,13 @@ if {$ope_mode ne "shift"} {
 }
 
 # RESETS
-# Both reset ports are asynchronous and reach only reset synchronizers and the
-# two-flop synchronizer of the core reset into clk_fab, so they get a bound
-# instead of a budget.
+# Both reset ports are asynchronous and reach the reset synchronizers, the
+# two-flop synchronizer of the core reset into clk_fab, and through the fabric
+# synchronizer's clear the two stream outputs that fall with the reset. They
+# get a bound of one core period instead of a budget: 714 ps, and the shift
+# clock's period while shifting, where the output budget is 4 ns.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
-set_max_delay 714 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
