@@ -67,3 +67,10 @@ it should. The bad inputs were made in scratch copies outside the repository.
      - FAIL, exit 1: ``ir: drop summed over the levels is over the limit on
        engine VDD, engine VSS`` at 2.36% and 2.71%; before this, the script
        only marked a rail ``over`` in its report and passed
+   * - ``scripts/check_flat.py``
+     - a copy of the flat results of runs P9 and T16 with the shift FF
+       result removed and the func SS hold set to -4.0 ps
+     - FAIL on both missing shift FF lines and on the unlisted hold miss,
+       exit 1; the first version, with one row for all flat misses, took
+       the new hold miss as open, and now each mode, corner and check has
+       its own row

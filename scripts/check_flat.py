@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Hold flat timing across the hierarchy to no negative slack in any mode or corner, unless signoff/pending lists it."""
+"""Hold flat timing across the hierarchy to no negative slack in any mode or corner, unless signoff/pending lists that item."""
 import argparse
 import re
 import sys
 from pathlib import Path
+
+from pending import PENDING, pending_keys, verdict
 
 RESULT = re.compile(r"^flat (\S+) (\S+) (setup|hold) (-?[0-9.]+|INF|-INF) ps$")
 
@@ -13,13 +15,11 @@ def main():
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
-    parser.add_argument("--pending", default=Path("signoff/pending"), type=Path)
+    parser.add_argument("--pending", default=PENDING, type=Path)
     args = parser.parse_args()
 
-    listed = args.pending.exists() and any(
-        line.split()[0] == "flat_timing" for line in args.pending.read_text().splitlines() if line.strip())
+    keys = pending_keys(args.pending)
     failed = False
-    misses = 0
     for mode in args.modes:
         for corner in args.corners:
             path = args.folder / f"{mode}_{corner}.txt"
@@ -32,15 +32,10 @@ def main():
                 if check not in found:
                     print(f"FAIL flat {mode} {corner} {check}: no result in {path}")
                     failed = True
-                elif found[check] < 0:
-                    misses += 1
-                    print(f"{'OPEN' if listed else 'FAIL'} flat {mode} {corner} {check}: {found[check]:.1f} ps")
-                    failed |= not listed
-                else:
-                    print(f"PASS flat {mode} {corner} {check}: {found[check]:.1f} ps")
-    if listed and misses == 0 and not failed:
-        print("FAIL flat timing is met: remove the row flat_timing from signoff/pending")
-        failed = True
+                    continue
+                word, bad, note = verdict(found[check] >= 0, f"flat_{mode}_{corner}_{check}", keys)
+                failed |= bad
+                print(f"{word} flat {mode} {corner} {check}: {found[check]:.1f} ps{note}")
     return 1 if failed else 0
 
 
