@@ -86,11 +86,12 @@ if {$ope_mode ne "shift"} {
 # RESETS
 # Both reset ports are asynchronous and reach the reset synchronizers, the
 # two-flop synchronizer of the core reset into clk_fab, and through the fabric
-# synchronizer's clear the two stream outputs that fall with the reset. They
-# get a bound of one core period instead of a budget: 714 ps, and the shift
-# clock's period while shifting, where the output budget is 4 ns.
+# synchronizer's clear the stream outputs that fall with the reset. They get
+# a bound of 714 ps instead of a budget, in every mode: the limits allow no
+# longer bound, so in shift mode, where the output budget is 4 ns, the paths
+# to the outputs miss.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_max_delay 714 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # CLOCK CROSSINGS
