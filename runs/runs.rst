@@ -265,3 +265,25 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 142,984 um2, 64%
      - First routing pass
+   * - P9
+     - 86ed3eb
+     - ope_part
+     - routed, rebuilt
+     - +18.1
+     - 0
+     - +29.4
+     - 35
+     - 0
+     - 13,892 um2, 53%
+     - Sign-off of the first routed pass
+   * - T16
+     - d4e76c6
+     - ope_top
+     - routed, rebuilt
+     - +0.5
+     - 0
+     - +21.3
+     - 3,027
+     - 0
+     - 142,821 um2, 64%
+     - Sign-off of the first routed pass

@@ -14,3 +14,11 @@ ope_part,setup_slack_ns,0.024676
 ope_part,synth_cells,66747
 ope_part,timed_endpoints,86465
 ope_part,wire_length_um,571669
+ope_top,excepted_endpoints,24710
+ope_top,exceptions,14
+ope_top,hold_slack_ns,0.005288
+ope_top,max_delays_ns,10.714
+ope_top,period_ns,0.714
+ope_top,setup_slack_ns,-0.061983
+ope_top,timed_endpoints,218084
+ope_top,wire_length_um,2.05531e+06

@@ -2,25 +2,30 @@ Sign-off of the first routed pass
 =================================
 
 Both levels were run whole by the sign-off command on the layouts of the
-first routing pass: the partition of run P8 (``signoff run
-signoff/ope_part.toml -j 4``, 58 minutes) and the top of run T15 (``signoff run
-signoff/ope_top.toml --record -j 2``). The lines below are copied from the
-command's summary; ``build/signoff/NAME/report.json`` holds every item.
+first routing pass (runs P9 and T16 of the runs table, which equal runs P8
+and T15 to the tenth of a picosecond). The lines below are copied from the
+command's summaries. The main figures of each level stand in
+``runs/signoff.csv``, which ``signoff run --record`` writes.
 
-Partition (run P8)
+Partition (run P9)
 ------------------
 
-The verdict was ``SIGNOFF FAIL ope_part (not signed off): 26 passed; failed:
-record; open: mutants``. Every check of function, logic, layout, decks and
-timing passed but the mutants, which stay one short of the bar::
+Whole run ``signoff run signoff/ope_part.toml --record -j 4`` at commit
+86ed3eb, 58 minutes. The verdict was ``SIGNOFF FAIL ope_part (not signed
+off): 26 passed; failed: record; open: mutants``. The record check failed
+only because the pending list still held its row from before
+``runs/signoff.csv`` existed ("nothing fails under the pending row
+ope_part:record: remove the row"); the row is gone, and the figures were
+written::
 
-    PASS  slack        54 of 54 items passed, 1411 s
-    PASS  drc          3 of 3 items passed, 2986 s
-    PASS  lvs          7 of 7 items passed, 366 s
-    PASS  ir           2 of 2 items passed, 2494 s
-    PASS  gatesim      22 of 22 items passed, 2818 s
-    OPEN  mutants      1 of 2 items passed, 3222 s
-    FAIL  record       (no runs/signoff.csv)
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    OPEN  mutants      1 of 2 items passed
+    FAIL  record       0 of 1 items passed
+            note: 15 figures were written to runs/signoff.csv, not compared
 
 ===========================  ==========================================
 Figure                       Value
@@ -30,13 +35,118 @@ Hold slack, worst            +11.7 ps (FF)
 Clock latency and skew       250 ps at SS, 13.4 ps skew at the registers
 Power (workload, TT)         111.6 mW, of which 55.6 mW in the bank SRAMs
 IR drop                      0.56% (3.9 mV), against its share of 1%
-Router violations, DRC       0 and 0 (49,159 stock markers)
+Router violations, DRC       0 and 0 (49,159 stock markers, not judged)
 Utilization                  52.8% of a 148.6 x 177.1 um core
 Cells                        66,609 synthesized, 75,490 placed
 Lines and branches covered   100% and 100%
+Mutants                      25 of 30 (bar 26), 20 of 20 in control logic
 ===========================  ==========================================
 
-The record check failed because ``runs/signoff.csv`` did not exist yet: the
-run was made before ``make signoff-part`` passed ``--record``. The mutant
-survivors are those of the pending list. Timing of the partition's SRAMs
-rests on their typical-only views (an estimate, as the command notes).
+Commit c7aacb7 then changed the RTL's assertions, which synthesis does not
+read: both synthesized netlists, and so both layouts, stayed the same. Three
+whole runs of the partition at c7aacb7 were stopped by a memory guard while
+the top's run was going, after these checks had passed: lock, size,
+structure, placement, design, crossings, lvs, equiv, grid, rtl, macros,
+bench, power and ir. The function checks that the assertions touch were run
+again alone at c7aacb7 (``--only gatesim,coverage,bench,mutants``): bench
+14 of 14, coverage 3 of 3 and gatesim 22 of 22 passed, and mutants stayed
+open at 25 of 30. Not rerun at c7aacb7, on the same layout: drc, routing,
+parasitics, electrical, slack, corners, clocks, sdc, constrained and
+exceptions, which all passed at 86ed3eb.
+
+Top (run T16)
+-------------
+
+Whole run ``signoff run signoff/ope_top.toml --record -j 2`` at commit
+d4e76c6 (the RTL of c7aacb7, with the bump feed points). It was stopped
+after 3 hours 10 minutes, so that the session could end with a landed
+result: the deck check had run on 235 of its 455 windows, and routing,
+clocks, sdc, constrained, exceptions, levels, goals, faults and record had
+not finished. Every check that finished::
+
+    PASS  lock, size, structure, design, equiv, rtl, bench, coverage,
+          placement, lvs, crossings, gatesim, grid, power, parasitics,
+          electrical, corners, macros, ir
+    FAIL  slack        53 of 63 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The slack misses were of three kinds::
+
+    fail setup/func/SS: -0.32737 ns, scan_in[38] to u_stream.u_input_fifo.g_row[0].row_q[7]$_DFF_P_/SI
+    fail output_setup/shift/SS: -3.4887 ns, rst_fab_n to out_valid
+    fail setup/capture/SS: -0.32737 ns, scan_in[38] to ...; 468 of 72166 endpoints miss
+
+* Scan inputs to SI pins in the functional and capture modes, where
+  ``scan_en`` is held at 0 and no SI is taken. Commit d88d58e leaves their
+  setup out of those modes, on the equivalence proofs with ``scan_en`` at 0.
+* The reset ports held to 714 ps in shift mode, against output budgets of
+  4 ns. Commit d88d58e bounded them by the mode's core period, which the
+  sign-off command's sdc check refused (``set_max_delay: 10 (at most
+  0.714)``); 63cf573 restores 714 ps, and the miss stays listed.
+* ``rst_fab_n`` through the test-mode reset bypass to 453 registers in
+  capture mode, by up to 62 ps, and one stream input, ``in_data[166]`` into
+  the input FIFO, by 2.4 ps at SS in func and capture. These stay as misses
+  (see below).
+
+===========================  ==========================================
+Figure                       Value
+===========================  ==========================================
+Setup, worst outside scan    -2.4 ps func SS, -61.9 ps capture SS
+Hold slack, worst            +5.3 ps (FF)
+IR drop, top's cells         0.74% VDD, 0.63% VSS (81.7 mW), fed at the
+                             bumps' 117 and 111 points on M9
+Mutants                      25 of 30 (bar 26), 20 of 20 in control logic
+Gate-level runs              22 of 22, both netlists, four starts each
+===========================  ==========================================
+
+A rerun of the unfinished checks with the new constraints was stopped when
+the sdc check refused the shift-mode bound; routing, clocks, sdc,
+constrained, exceptions, levels and record of the top are therefore not
+judged on this layout.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both routed netlists and the sign-off parasitics
+of runs P9 and T16 (each partition copy with ``read_spef -path``), one mode
+and corner a session, with the top's mode constraints of 63cf573::
+
+    OPEN flat func ss setup: -3.0 ps, listed as flat_func_ss_setup
+    PASS flat func ss hold: 20.9 ps
+    PASS flat func ff setup: 132.5 ps
+    PASS flat func ff hold: 5.3 ps
+    PASS flat shift ss setup: 174.3 ps
+    PASS flat shift ss hold: 20.9 ps
+    PASS flat shift ff setup: 448.0 ps
+    PASS flat shift ff hold: 5.3 ps
+    OPEN flat capture ss setup: -61.9 ps, listed as flat_capture_ss_setup
+    PASS flat capture ss hold: 20.9 ps
+    PASS flat capture ff setup: 132.5 ps
+    PASS flat capture ff hold: 5.3 ps
+
+The two setup misses are the top's own (in_data[166] into the input FIFO,
+0.6 ps worse flat than in the top's run, and rst_fab_n through the
+test-mode reset bypass). Inside the partitions, flat hold is no worse than
+the top's +5.3 ps. With the constraints before d88d58e, flat setup read
+-1,035.7 ps in func at SS, on scan_in paths to SI pins.
+
+Other own checks on these layouts
+---------------------------------
+
+* ``make power-figures``: full load 318.3 mW (top 58.6, four partitions
+  259.7), idle 32.6 mW (10.2%), quarter load 106.9 mW (33.6%), standard
+  cells at TT with the sign-off TT parasitics; the top alone idles at 54%
+  of its full load, since its clock trees run in every state.
+* ``make ir-estimate-final``: at 1.25 times full load, the partition drops
+  6.64 / 5.75 mV (1.05% / 0.91%, over its 1% share on VDD) and the top
+  8.25 / 11.33 mV (1.31% / 1.80%), together 2.36% on VDD and 2.71% on VSS
+  of the 3% that the requirement allows.
+* ``make scan-part`` and ``make scan-top``: 8 and 40 chains shift
+  (185 s and 773 s). ``make xcheck-part`` and ``make xcheck-top`` pass.
+* ``make check-part-cells`` and ``check-top-cells``: SLVT 12.0% and 10.8%;
+  partition utilization 52.8% (listed). ``make check-part-clocks``: skew
+  69.6 ps at SS, 45.7 ps at FF; ``check-top-clocks``: clk_core 120.3 ps at
+  SS and 90.7 ps at FF (listed), clk_fab 83.5 and 65.9 ps.
+* ``make check-part-route`` and ``check-top-route``: no router violation,
+  no unrouted net, no negative slack by the flow's extraction.
