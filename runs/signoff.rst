@@ -116,18 +116,20 @@ and corner a session, with the top's mode constraints of 63cf573::
     PASS flat func ss hold: 20.9 ps
     PASS flat func ff setup: 132.5 ps
     PASS flat func ff hold: 5.3 ps
-    PASS flat shift ss setup: 174.3 ps
+    OPEN flat shift ss setup: -3491.6 ps, listed as flat_shift_ss_setup
     PASS flat shift ss hold: 20.9 ps
-    PASS flat shift ff setup: 448.0 ps
+    OPEN flat shift ff setup: -3399.0 ps, listed as flat_shift_ff_setup
     PASS flat shift ff hold: 5.3 ps
     OPEN flat capture ss setup: -61.9 ps, listed as flat_capture_ss_setup
     PASS flat capture ss hold: 20.9 ps
     PASS flat capture ff setup: 132.5 ps
     PASS flat capture ff hold: 5.3 ps
 
-The two setup misses are the top's own (in_data[166] into the input FIFO,
-0.6 ps worse flat than in the top's run, and rst_fab_n through the
-test-mode reset bypass). Inside the partitions, flat hold is no worse than
+The setup misses are the top's own (in_data[166] into the input FIFO,
+0.6 ps worse flat than in the top's run, rst_fab_n through the test-mode
+reset bypass, and rst_fab_n to the stream outputs in shift mode). With the
+shift-mode bound of d88d58e, which the sdc check refused, shift setup read
++174.3 ps at SS and +448.0 ps at FF. Inside the partitions, flat hold is no worse than
 the top's +5.3 ps. With the constraints before d88d58e, flat setup read
 -1,035.7 ps in func at SS, on scan_in paths to SI pins.
 
