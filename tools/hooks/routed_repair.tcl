@@ -3,3 +3,9 @@
 # that lose.
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Violations that the repair's last routing left, or empty where no round
+# routed anything.
+if {[catch {detailed_route_num_drvs} ::repair_violations]} {
+  set ::repair_violations ""
+}
