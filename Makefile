@@ -17,7 +17,7 @@ STAMP = $(PYTHON) scripts/stamp.py
 FIELD = $(PYTHON) scripts/design_files.py
 
 .PHONY: all flow synth floorplan place views check pin-order versions clean-part clean-top FORCE
-.PHONY: part-synth part-floorplan part-place part-views top-synth top-floorplan top-place
+.PHONY: part-synth part-floorplan part-place part-views top-synth top-floorplan top-place top-eco
 .PHONY: part-cts top-cts ir-estimate pictures
 all: flow
 
@@ -160,7 +160,7 @@ synth: part-synth top-synth
 floorplan: part-floorplan top-floorplan
 place: part-place top-place
 views: part-views
-flow: part-route part-views top-route
+flow: part-route part-views top-eco
 
 # CHECKS
 check: $(PART)/place.odb $(TOP)/place.odb
@@ -206,35 +206,47 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(top_env) CORNERS="$(CORNERS)" $(call run_layout,flow/stages/route.tcl,$(TOP)/route.log)
 
+# ECO ON THE ROUTED TOP
+# One more round of repair on the routed top, against the functional mode's
+# constraints and with a setup margin, because sign-off's extraction reads a
+# few picoseconds slower than the flow's.
+TOP_ECO_SDC := $(SDC_DIR)/ope_top/func.sdc
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $(TOP)/route.odb $(TOP_SDC_ALL) $(TOP_ECO_SDC) $(call stage_inputs,ope_top,eco) --text "corners=$(CORNERS)"
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(top_env) CORNERS="$(CORNERS)" SDC_FILE=$(TOP_ECO_SDC) $(call run_layout,flow/stages/eco.tcl,$(TOP)/eco.log)
+
 KLAYOUT ?= klayout
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # SRAM models of the platform have no layout and stay as abstracts.
 EMPTY_CELLS := fakeregfile_* fakeram_*
 
-# $(1) build folder, $(2) LEFs, $(3) extra GDS
+# $(1) build folder, $(2) LEFs, $(3) extra GDS, $(4) last stage
 define write_gds
-	cp $(1)/route.def $(1)/final.def
-	cp $(1)/route.v $(1)/final.v
+	cp $(1)/$(4).def $(1)/final.def
+	cp $(1)/$(4).v $(1)/final.v
 	$(KLAYOUT) -b -r scripts/def_to_gds.py -rd layout_def=$(1)/final.def -rd out=$(1)/final.gds -rd lyt=$(LAYER_MAP) \
 	  -rd lefs="$(2)" -rd gds="$(CELL_GDS) $(3)" -rd empty="$(EMPTY_CELLS)" > $(1)/gds.log 2>&1 || (tail -5 $(1)/gds.log; exit 1)
 	@tail -1 $(1)/gds.log
 endef
 
 $(PART)/final.gds: $(PART)/route.odb scripts/def_to_gds.py
-	$(call write_gds,$(PART),$(PART_LEFS),)
-$(TOP)/final.gds: $(TOP)/route.odb $(PART)/final.gds scripts/def_to_gds.py
-	$(call write_gds,$(TOP),$(TOP_LEFS),$(PART)/final.gds)
+	$(call write_gds,$(PART),$(PART_LEFS),,route)
+$(TOP)/final.gds: $(TOP)/eco.odb $(PART)/final.gds scripts/def_to_gds.py
+	$(call write_gds,$(TOP),$(TOP_LEFS),$(PART)/final.gds,eco)
 
 part-route: $(PART)/route.odb
 top-route: top-cts $(TOP)/route.odb
+top-eco: top-route $(TOP)/eco.odb
 part-gds: $(PART)/final.gds
-top-gds: top-route $(TOP)/final.gds
+top-gds: top-eco $(TOP)/final.gds
 top-cts: top-place $(TOP)/cts.odb
 
 # The estimate runs at the slow corner, whose supply is the one that the
 # drop limits are shares of. SRAM figures are full-load milliwatts each.
 IR_STAGE ?= place
+TOP_IR_STAGE ?= $(IR_STAGE)
 # The limits files give each level its share of the drop.
 PART_IR_LIMITS ?= signoff/ope_part.limits.toml
 TOP_IR_LIMITS ?= signoff/ope_top.limits.toml
@@ -252,8 +264,8 @@ $(PART)/ir_estimate.txt: $(PART)/$(IR_STAGE).odb scripts/ir_estimate.tcl signoff
 	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate.log)
 	@grep '^ir-estimate' $(PART)/ir_estimate.log
 
-$(TOP)/ir_estimate.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate.txt scripts/ir_estimate.tcl signoff/ope_top.limits.toml
-	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
+$(TOP)/ir_estimate.txt: $(TOP)/$(TOP_IR_STAGE).odb $(PART)/ir_estimate.txt scripts/ir_estimate.tcl signoff/ope_top.limits.toml
+	$(top_env) $(IR_SETTINGS) IR_STAGE=$(TOP_IR_STAGE) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
 	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate.txt \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate.log)
 	@grep '^ir-estimate' $(TOP)/ir_estimate.log
@@ -336,8 +348,8 @@ ci-layout: flow check early-part early-top check-part-slack check-top-slack chec
 .PHONY: check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks flat-timing
 check-part-route: $(PART)/route.odb
 	$(PYTHON) scripts/check_route.py --block ope_part --summary $(PART)/reports/route_summary.txt
-check-top-route: $(TOP)/route.odb
-	$(PYTHON) scripts/check_route.py --block ope_top --summary $(TOP)/reports/route_summary.txt
+check-top-route: $(TOP)/eco.odb
+	$(PYTHON) scripts/check_route.py --block ope_top --summary $(TOP)/reports/eco_summary.txt --stage eco
 
 PART_UTILIZATION := 57
 check-part-cells: $(PART)/final.gds
@@ -348,8 +360,8 @@ check-top-cells: $(TOP)/final.gds
 
 check-part-clocks: $(PART)/route.odb
 	$(PYTHON) scripts/check_clocks.py --block ope_part --report $(PART)/reports/route_clock.txt --periods clk_core=714
-check-top-clocks: $(TOP)/route.odb
-	$(PYTHON) scripts/check_clocks.py --block ope_top --report $(TOP)/reports/route_clock.txt \
+check-top-clocks: $(TOP)/eco.odb
+	$(PYTHON) scripts/check_clocks.py --block ope_top --report $(TOP)/reports/eco_clock.txt \
 	  --periods clk_core=714 clk_fab=1000
 
 # Flat timing reads the final netlists and parasitics that the sign-off runs
@@ -419,11 +431,11 @@ TOP_VIEWS = $(TOP)/views/ope_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/vie
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture
 
-$(TOP)/views.stamp: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $(TOP)/route.odb $(TOP_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_top/*.tcl)
+$(TOP)/views.stamp: $(TOP)/eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/eco.odb $(TOP_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_top/*.tcl)
 $(TOP)/views/ope_top_%.lib: $(TOP)/views.stamp
 	mkdir -p $(TOP)/views
-	$(top_env) CORNERS=$* VIEW_STAGE=route WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
+	$(top_env) CORNERS=$* VIEW_STAGE=eco WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
 	  $(call run_layout,flow/stages/views.tcl,$(TOP)/views_$*.log)
 $(TOP)/views/ope_top.lef: $(TOP)/views/ope_top_ss.lib
 
@@ -523,7 +535,7 @@ POWER_TOP_STAGE ?= $(POWER_STAGE)
 POWER_PART_STAGE ?= $(POWER_STAGE)
 POWER_TOP_NETLIST ?= $(TOP)/$(POWER_TOP_STAGE).v
 POWER_PART_NETLIST ?= $(PART)/$(POWER_PART_STAGE).v
-POWER_TOP_ODB ?= $(TOP)/route.odb
+POWER_TOP_ODB ?= $(TOP)/eco.odb
 POWER_PART_ODB ?= $(PART)/route.odb
 POWER_TOP_SPEF ?= $(wildcard $(SIGNOFF_OUT)/ope_top/parasitics/TT.spef)
 POWER_PART_SPEF ?= $(wildcard $(SIGNOFF_OUT)/ope_part/parasitics/TT.spef)
@@ -576,9 +588,9 @@ $(PART)/ir_estimate_power.txt: $(PART)/$(IR_STAGE).odb $(POWER)/ope_part.txt scr
 	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate_power.log)
 	@grep '^ir-estimate' $(PART)/ir_estimate_power.log
 
-$(TOP)/ir_estimate_power.txt: $(TOP)/$(IR_STAGE).odb $(PART)/ir_estimate_power.txt $(POWER)/ope_top.txt scripts/ir_estimate.tcl \
+$(TOP)/ir_estimate_power.txt: $(TOP)/$(TOP_IR_STAGE).odb $(PART)/ir_estimate_power.txt $(POWER)/ope_top.txt scripts/ir_estimate.tcl \
     signoff/ope_top.limits.toml
-	$(top_env) $(IR_SETTINGS) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
+	$(top_env) $(IR_SETTINGS) IR_STAGE=$(TOP_IR_STAGE) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
 	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate_power.txt \
 	  IR_POWER_FILE=$(POWER)/ope_top_full_load.tsv IR_REPORT=$@ \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate_power.log)
@@ -590,4 +602,4 @@ ir-estimate-power: $(PART)/ir_estimate_power.txt $(TOP)/ir_estimate_power.txt
 # The estimate on the routed layouts, as the sign-off target runs it.
 .PHONY: ir-estimate-final
 ir-estimate-final:
-	$(MAKE) ir-estimate-power IR_STAGE=route
+	$(MAKE) ir-estimate-power IR_STAGE=route TOP_IR_STAGE=eco

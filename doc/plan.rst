@@ -273,7 +273,13 @@ Clocking
 * Hold is repaired with a 10 ps margin in the partition, for the few
   picoseconds by which flat timing reads hold inside it worse, and with none at
   the top, where a margin under 5% derates on a tree of over 300 ps asked for
-  buffers at over 11,000 endpoints.
+  buffers at over 11,000 endpoints. The top repairs hold only on the extracted
+  routed layout, because on global routes its fast corner read hold up to
+  61 ps short and left the stream inputs with far more hold buffers than their
+  setup could carry.
+* The routed top gets one more round of repair against the functional mode,
+  aiming 10 ps beyond the flow's extraction, which reads a few picoseconds
+  more slack than sign-off's.
 
 Scan plan
 ---------
@@ -368,6 +374,12 @@ it safe.
    * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
      - Static test controls, held at their mode values. The flow holds only
        ``scan_mode``.
+   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``rst_fab_n`` in the
+       shift and capture modes, at the top
+     - The tester keeps both resets released while the chains shift and
+       capture. A reset in test mode acts through the bypass at once and is
+       released only with the clocks stopped or with ``scan_mode`` back at 0,
+       so no clocked path starts at a reset port in those modes.
    * - ``set_false_path -setup`` from ``scan_en`` and ``scan_in``, in the
        flow only
      - Their only budget is the shift mode's (4 ns of 10 ns), which sign-off

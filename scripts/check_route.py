@@ -5,7 +5,6 @@ import re
 import sys
 from pathlib import Path
 
-SLACK = re.compile(r"^route\s+(\S+)\s+setup\s+(-?[0-9.]+) ps\s+hold\s+(-?[0-9.]+) ps\b")
 COUNT = re.compile(r"^(router violations|unrouted nets): (\d+)$")
 
 
@@ -22,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", required=True)
     parser.add_argument("--summary", required=True, type=Path)
+    parser.add_argument("--stage", default="route", help="label of the slack lines of the last stage")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--pending", default=Path("signoff/pending"), type=Path)
     args = parser.parse_args()
@@ -31,8 +31,9 @@ def main():
         return 1
     slacks = {}
     counts = {}
+    slack_line = re.compile(rf"^{re.escape(args.stage)}\s+(\S+)\s+setup\s+(-?[0-9.]+) ps\s+hold\s+(-?[0-9.]+) ps\b")
     for line in args.summary.read_text().splitlines():
-        if match := SLACK.match(line):
+        if match := slack_line.match(line):
             slacks[match.group(1)] = {"setup": float(match.group(2)), "hold": float(match.group(3))}
         elif match := COUNT.match(line):
             counts[match.group(1)] = int(match.group(2))
@@ -63,7 +64,7 @@ def main():
             judge(label, counts[label], "", counts[label] == 0)
     for corner in args.corners:
         if corner not in slacks:
-            print(f"FAIL {args.block} {corner}: no route slack line in {args.summary}")
+            print(f"FAIL {args.block} {corner}: no {args.stage} slack line in {args.summary}")
             failed = True
             continue
         for check, slack in slacks[corner].items():

@@ -10,3 +10,53 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $file
   report_design_area >> $file
 }
+
+# STAGE SUMMARIES
+proc open_summary {path} {
+  file mkdir [file dirname $path]
+  set ::summary_file $path
+  close [open $path w]
+}
+
+proc note {text} {
+  set file [open $::summary_file a]
+  puts $file $text
+  close $file
+  puts $text
+}
+
+proc worst_slacks {label} {
+  foreach corner $::corners {
+    note [format "%-9s %-3s setup %8.1f ps  hold %8.1f ps  setup_tns %10.1f ps  hold_tns %10.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
+      [total_negative_slack -corner $corner -max] [total_negative_slack -corner $corner -min]]
+  }
+}
+
+proc report_latencies {path} {
+  close [open $path w]
+  foreach corner $::corners {
+    set file [open $path a]
+    puts $file "== corner $corner"
+    close $file
+    report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $path
+  }
+}
+
+# Signal nets with two or more pins and no wire; the first ten are named.
+proc note_unrouted {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins > 1 && [$net getWire] == "NULL"} {
+      incr unrouted
+      if {$unrouted <= 10} {
+        note "unrouted: [$net getName]"
+      }
+    }
+  }
+  note "unrouted nets: $unrouted"
+}

@@ -33,3 +33,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # reads hold inside the partition worse than the partition alone.
 set setup_margin 0.0
 set hold_margin 10.0
+set groute_hold_repair 1

@@ -34,3 +34,15 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # margin of 10 ps asked for a hold buffer at over 11,000 endpoints.
 set setup_margin 0.0
 set hold_margin 0.0
+
+# Hold waits for the repair on the extracted routed layout. On global routes
+# the fast corner's hold read up to 61 ps short and took 11,277 buffers, and
+# after extraction the stream inputs kept up to 98 ps of hold slack that
+# their setup lacked.
+set groute_hold_repair 0
+
+# The routed top's last round aims 10 ps of setup and 5 ps of hold past the
+# flow's extraction, which read 2 to 3 ps more slack than sign-off's on the
+# stream inputs and 0.5 ps more hold at the staging SRAMs' data inputs.
+set eco_setup_margin 10.0
+set eco_hold_margin 5.0

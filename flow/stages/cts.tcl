@@ -7,24 +7,9 @@ load_stage place
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
-file mkdir $build_dir/reports
 set block_db [ord::get_db_block]
 set clock_report $build_dir/reports/cts_clock.txt
-close [open $clock_report w]
-
-proc note {text} {
-  set file [open $::clock_report a]
-  puts $file $text
-  close $file
-}
-
-proc worst_slacks {label} {
-  foreach corner $::corners {
-    note [format "%-7s %-3s setup %8.1f ps  hold %8.1f ps  setup_tns %10.1f ps  hold_tns %10.1f ps" $label $corner \
-      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
-      [total_negative_slack -corner $corner -max] [total_negative_slack -corner $corner -min]]
-  }
-}
+open_summary $clock_report
 
 proc report_tree {label} {
   foreach corner $::corners {

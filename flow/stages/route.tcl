@@ -8,24 +8,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_max_fanout $max_fanout [current_design]
-file mkdir $build_dir/reports
-set route_report $build_dir/reports/route_summary.txt
-close [open $route_report w]
-
-proc note {text} {
-  set file [open $::route_report a]
-  puts $file $text
-  close $file
-  puts $text
-}
-
-proc worst_slacks {label} {
-  foreach corner $::corners {
-    note [format "%-9s %-3s setup %8.1f ps  hold %8.1f ps  setup_tns %10.1f ps  hold_tns %10.1f ps" $label $corner \
-      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
-      [total_negative_slack -corner $corner -max] [total_negative_slack -corner $corner -min]]
-  }
-}
+open_summary $build_dir/reports/route_summary.txt
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
@@ -37,11 +20,15 @@ worst_slacks "groute"
 report_stage groute_raw
 
 # REPAIR ON GLOBAL ROUTES
-# Hold is repaired here too, because the detailed route changes little of
-# what the global route sees and no repair runs after it in this stage.
+# Where the block asks for it, hold is repaired here too; otherwise it waits
+# for the repair on extracted parasitics after the detailed route.
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+if {$groute_hold_repair} {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -75,30 +62,14 @@ worst_slacks "route"
 report_stage route
 
 # CLOCK TREES
-set clock_report $build_dir/reports/route_clock.txt
-close [open $clock_report w]
-foreach corner $corners {
-  set file [open $clock_report a]
-  puts $file "== corner $corner"
-  close $file
-  report_clock_latency -corner $corner -include_internal_latency -digits 1 >> $clock_report
+report_latencies $build_dir/reports/route_clock.txt
+# ROUTER VIOLATIONS
+# The repair's last routing, where it routed, else the first detailed route.
+if {$::repair_violations ne ""} {
+  set violations $::repair_violations
+} else {
+  set violations [llength [regexp -all -inline -line {^\s*violation type} \
+    [read [open $build_dir/reports/route_drc.rpt]]]]
 }
-set violations [llength [regexp -all -inline -line {^\s*violation type} \
-  [read [open $build_dir/reports/route_drc.rpt]]]]
 note "router violations: $violations"
-
-# UNROUTED NETS
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins > 1 && [$net getWire] == "NULL"} {
-    incr unrouted
-    if {$unrouted <= 10} {
-      note "unrouted: [$net getName]"
-    }
-  }
-}
-note "unrouted nets: $unrouted"
+note_unrouted
