@@ -269,6 +269,10 @@ the four partitions (eight each, partition p on chains 8 p to 8 p + 7). Chains
 32 to 37 hold the top's ``clk_core`` registers and chains 38 and 39 its
 ``clk_fab`` registers. Every chain stays in one clock domain.
 
+Both reset ports are held high while the chains shift and capture. With
+``scan_mode`` at 1 a reset acts at once, without the synchronizers, and it is
+released only with the clocks stopped or after ``scan_mode`` has returned to 0.
+
 Partition interface
 -------------------
 

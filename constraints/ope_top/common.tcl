@@ -87,12 +87,18 @@ if {$ope_mode ne "shift"} {
 # Both reset ports are asynchronous and reach the reset synchronizers, the
 # two-flop synchronizer of the core reset into clk_fab, and through the fabric
 # synchronizer's clear the stream outputs that fall with the reset. They get
-# a bound of 714 ps instead of a budget, in every mode: the limits allow no
-# longer bound, so in shift mode, where the output budget is 4 ns, the paths
-# to the outputs miss.
+# a bound of one core period instead of a budget.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
 set_max_delay 714 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# Both resets stay released while the chains shift and capture, as the scan
+# shift simulation holds them. A test-mode reset acts through the bypass at
+# once and is released only with the clocks stopped or with scan_mode back at
+# 0, so the test modes hold both ports inactive.
+if {$ope_mode in {shift capture}} {
+  set_case_analysis 1 $reset_ports
+}
 
 # CLOCK CROSSINGS
 # The stream FIFOs, the reset handshake and the engine-ready flag cross between
