@@ -5,7 +5,8 @@ One row a run that decided something. Slacks are at SS with 5% derates and
 the setup uncertainty: with ideal clocks from ``reports/place.txt`` up to
 placement, and after the tree and repair from ``reports/route_summary.txt``
 for routed and global-routed runs (global routes estimated, routed runs
-extracted by the flow). Hold before the clock tree is only indicative.
+extracted by the flow). The top's runs from T17 on read the ECO stage's
+``reports/eco_summary.txt``. Hold before the clock tree is only indicative.
 Overflow is the global route's in tracks, DRC the router's violations, and
 area the cells and macros over the core as the layout tool reports it.
 
@@ -287,3 +288,25 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 142,821 um2, 64%
      - Sign-off of the first routed pass
+   * - P10
+     - 4594b9b
+     - ope_part
+     - routed, rebuilt
+     - +18.1
+     - 0
+     - +29.4
+     - 35
+     - 0
+     - 13,892 um2, 53%
+     - Sign-off of the second pass (the layout of P9)
+   * - T17
+     - 7528c7c
+     - ope_top
+     - routed, ECO
+     - +2.8
+     - 0
+     - +21.4
+     - 3,027
+     - 0
+     - 142,115 um2, 64%
+     - Sign-off of the second pass
