@@ -276,7 +276,7 @@ ir-estimate: $(PART)/ir_estimate.txt $(TOP)/ir_estimate.txt
 # Pictures are drawn by OpenROAD itself from the latest stage's DEF, because
 # the layout tool draws none.
 OPENROAD ?= openroad
-STAGE_ORDER := floorplan place cts route
+STAGE_ORDER := floorplan place cts route eco
 latest_stage = $(lastword $(foreach stage,$(STAGE_ORDER),$(if $(wildcard $(1)/$(stage).def),$(stage))))
 
 # $(1) build folder, $(2) LEFs
