@@ -1,5 +1,134 @@
-Sign-off of the first routed pass
-=================================
+Sign-off of the routed passes
+=============================
+
+Both levels were run whole by the sign-off command twice. The second pass
+(runs P10 and T17 of the runs table) is the one that stands; the first pass
+(runs P9 and T16) follows below as it was recorded. The lines are copied from
+the command's summaries, and the main figures of each level stand in
+``runs/signoff.csv``, which ``signoff run --record`` writes.
+
+Second pass: partition (run P10)
+--------------------------------
+
+Whole run ``signoff run signoff/ope_part.toml --record -j 4`` at commit
+4594b9b, on the layout of run P9 (the RTL of c7aacb7), 63 minutes. The
+verdict was ``SIGNOFF OPEN ope_part (not signed off): 26 passed; open:
+mutants``. Every check that the first pass had not rerun at c7aacb7 passed::
+
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 58 of the die's 288 windows
+    PASS  routing, clocks, sdc, constrained, exceptions, electrical, corners
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The partition's figures are those of run P9. Its deck check passed on the
+windows that it drew, but the top's run found the same M4 spacing markers at
+the bank SRAM models inside three partition copies (see below), so the
+partition holds them too.
+
+Second pass: top (run T17)
+--------------------------
+
+The layout and constraints changed in three ways before this run (commits f90fd73 and
+7528c7c):
+
+* Hold is repaired only on the extracted routed layout. On global routes the
+  fast corner had read hold up to 61 ps short and taken 11,277 buffers, which
+  left the stream inputs with up to 98 ps of hold slack and too little setup.
+  The top now holds 4,876 hold buffers and 128,726 cells in all.
+* An ECO stage repairs the routed top once more against the functional mode,
+  aiming 10 ps of setup and 5 ps of hold past the flow's extraction. It read
+  +2.8 ps of setup at SS and +3.7 ps of hold at FF.
+* The shift and capture modes hold both reset ports released, as the tester
+  does, so the paths from the reset ports through the test-mode bypass and to
+  the stream outputs, which missed by up to 3.49 ns, are no longer timed.
+
+Whole run ``signoff run signoff/ope_top.toml --record -j 8`` at commit
+7528c7c, with the pending list of 9dff8c9::
+
+    PASS  lock, size, design, structure, bench, equiv, coverage, rtl,
+          gatesim, lvs, electrical, parasitics, corners, grid, exceptions,
+          constrained, clocks, sdc, placement, power, macros
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught
+    OPEN  drc          3 of 4 items passed
+            fail rule/M4.S.2: 436 of 'Min. horizontal spacing between M4 : 40nm'
+            note: the deck ran on 455 of the die's 2275 windows
+    FAIL  slack        57 of 58 items passed
+            fail pending/*: nothing fails under the pending row ope_top:slack: remove the row
+    FAIL  crossings    8 of 11 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 3.9859 % (at most 2), 27.9 mV at u_part1 (239.256, 257.667)
+            fail drop/VSS: 4.652 % (at most 2), 32.6 mV at u_part0 (76.536, 257.283)
+
+Every timing item passed: setup +4.9 ps (func and capture at SS), +180.6 ps
+in shift, hold +3.2 ps at FF. The slack check failed only on the pending
+row of the first pass's misses, which is now removed.
+
+The crossing check failed on two things that the constraints of this pass
+brought: the scan inputs into the partitions' chains count as asynchronous
+in the functional and capture modes, whose constraints leave their setup
+untimed (d88d58e), and the capture-mode entry for the resets matched nothing
+once that mode held them. Commit 52d755b lists the scan inputs with their
+reason and drops the reset entry; ``signoff run --only crossings`` then
+passed, 11 of 11 items.
+
+All 436 deck markers lie between a pin of an SRAM model and that model's own
+M4 supply strip, 24 nm apart in the platform's LEFs: the eight staging
+SRAMs at the top, and the bank SRAMs of three partition copies. These
+models have no layout, so the GDS keeps their LEF pins, and no wire of the
+design is involved. The cure is an SRAM model of our own.
+
+The IR check carried the four partitions' power this time (528 mW in all),
+since the partition's run was complete; in run T16 it carried only the top's
+own 81.7 mW. Its worst points lie inside partitions 0 and 1, at 3.99% on VDD
+and 4.65% on VSS against the top's 2% share. The project's estimate, which
+spreads the partitions' power over their area, reads the top at 1.31% and
+1.80% at 1.25 times full load. Where the partitions' current enters the
+top's grid in each model is not yet examined.
+
+The router's own check (``routing``) had, when this record was written,
+covered six of its strips across the die and found 146 markers that the
+layout tool's router did not report: end-of-line keep-out on M3 (83),
+metal spacing (27, many on M1 at clock leaf nets), min width (13), corner
+spacing (11) and end-of-line spacing (12). Their cause is not yet found. The
+checks ir, routing, levels, goals, faults and record had not finished, and
+``runs/signoff.csv`` still holds the first pass's figures of the top.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` read both routed netlists and the sign-off parasitics of
+runs P10 and T17, one mode and corner a session. Every mode and corner met::
+
+    PASS flat func ss setup: 4.9 ps
+    PASS flat func ff hold: 3.2 ps
+    PASS flat shift ss setup: 180.7 ps
+    PASS flat shift ff setup: 447.3 ps
+    PASS flat capture ss setup: 4.9 ps
+    PASS flat capture ff hold: 3.2 ps
+
+Own checks on these layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make check-top-route``: 0 router violations, 0 unrouted nets, setup
+  +2.8 ps at SS and hold +3.7 ps at FF in the ECO stage's summary.
+* ``make check-top-cells``: SLVT 11.7% of 128,726 cells; utilization 63.9%.
+* ``make check-top-clocks``: clk_core skew 124.7 ps at SS and 94.9 ps at FF,
+  over the 71.4 ps bound and listed; clk_fab 81.4 and 61.6 ps, within 100 ps.
+* ``make scan-top``: the 40 chains traced and shifted, PASS in 876 s.
+* ``make xcheck-top``: PASS.
+* ``make power-figures``: full load 317.7 mW (top 58.0, four partitions
+  259.7), idle 32.6 mW (10.25%), quarter load 106.9 mW (33.64%), no SRAM
+  enabled in the idle window.
+* ``make ir-estimate-final``: at 1.25 times full load the two levels together
+  drop 2.36% on VDD and 2.71% on VSS, within 3%; the partition's VDD reads
+  1.054% against its 1% share, which is noted and not failed.
+
+First pass (runs P9 and T16)
+----------------------------
+
 
 Both levels were run whole by the sign-off command on the layouts of the
 first routing pass (runs P9 and T16 of the runs table, which equal runs P8
@@ -8,7 +137,7 @@ command's summaries. The main figures of each level stand in
 ``runs/signoff.csv``, which ``signoff run --record`` writes.
 
 Partition (run P9)
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Whole run ``signoff run signoff/ope_part.toml --record -j 4`` at commit
 86ed3eb, 58 minutes. The verdict was ``SIGNOFF FAIL ope_part (not signed
@@ -55,7 +184,7 @@ parasitics, electrical, slack, corners, clocks, sdc, constrained and
 exceptions, which all passed at 86ed3eb.
 
 Top (run T16)
--------------
+~~~~~~~~~~~~~
 
 Whole run ``signoff run signoff/ope_top.toml --record -j 2`` at commit
 d4e76c6 (the RTL of c7aacb7, with the bump feed points). It was stopped
@@ -105,8 +234,8 @@ the sdc check refused the shift-mode bound; routing, clocks, sdc,
 constrained, exceptions, levels and record of the top are therefore not
 judged on this layout.
 
-Flat timing
------------
+Flat timing of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` read both routed netlists and the sign-off parasitics
 of runs P9 and T16 (each partition copy with ``read_spef -path``), one mode
@@ -133,8 +262,8 @@ shift-mode bound of d88d58e, which the sdc check refused, shift setup read
 the top's +5.3 ps. With the constraints before d88d58e, flat setup read
 -1,035.7 ps in func at SS, on scan_in paths to SI pins.
 
-Other own checks on these layouts
----------------------------------
+Other own checks of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``make power-figures``: full load 318.3 mW (top 58.6, four partitions
   259.7), idle 32.6 mW (10.2%), quarter load 106.9 mW (33.6%), standard
