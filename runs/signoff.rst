@@ -58,6 +58,8 @@ Whole run ``signoff run signoff/ope_top.toml --record -j 8`` at commit
     FAIL  slack        57 of 58 items passed
             fail pending/*: nothing fails under the pending row ope_top:slack: remove the row
     FAIL  crossings    8 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  levels       0 of 1 items passed
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 3.9859 % (at most 2), 27.9 mV at u_part1 (239.256, 257.667)
             fail drop/VSS: 4.652 % (at most 2), 32.6 mV at u_part0 (76.536, 257.283)
@@ -88,13 +90,14 @@ spreads the partitions' power over their area, reads the top at 1.31% and
 1.80% at 1.25 times full load. Where the partitions' current enters the
 top's grid in each model is not yet examined.
 
-The router's own check (``routing``) had, when this record was written,
-covered six of its strips across the die and found 146 markers that the
-layout tool's router did not report: end-of-line keep-out on M3 (83),
-metal spacing (27, many on M1 at clock leaf nets), min width (13), corner
-spacing (11) and end-of-line spacing (12). Their cause is not yet found. The
-checks ir, routing, levels, goals, faults and record had not finished, and
-``runs/signoff.csv`` still holds the first pass's figures of the top.
+The router's own check (``routing``) passed, 6 of 6 items. Its reports of
+single strips in the run's folder hold 272 markers, and its verdict counts
+none of them; the command leaves out the false markers that the router's
+checker gives at its tiles' edges, and which of the 272 are of that kind was
+not examined. The verdict was ``SIGNOFF FAIL ope_top (not signed off): 23
+passed; failed: crossings, ir, slack; open: mutants, drc, levels``. The level
+check is open because the partition's run is open on its mutants, and the
+figures went to ``runs/signoff.csv``.
 
 Flat timing
 ~~~~~~~~~~~
