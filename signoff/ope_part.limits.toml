@@ -20,3 +20,9 @@ name = "clk_core"
 modes = ["func", "capture"]
 period_ns = 0.714
 uncertainty_ns = [0.008, 0.0215]
+
+# The partition's outline at its 57% utilization, from the cell and macro
+# area of the routed partition at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 24900
