@@ -181,7 +181,7 @@ proc scan_drive_output {block port_name qn_net} {
   $bterm connect $qn_net
 }
 
-proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
+proc scan_domains {chain_ports} {
   set block [ord::get_db_block]
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -201,45 +201,150 @@ proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
       error "scan: flops on $domain but no chain is assigned to it"
     }
   }
-  set out [open $report w]
-  puts $out "chain domain length first last"
   dict for {domain ports} $chain_ports {
     if {![dict exists $domains $domain]} {
       error "scan: chains assigned to $domain, which clocks no scan flop"
     }
+  }
+  return $domains
+}
+
+# Never end a chain on a synchronizer's first stage
+proc scan_fix_end {chain patterns} {
+  set end [expr {[llength $chain] - 1}]
+  if {![scan_is_first_stage [[lindex $chain end 0] getName] $patterns]} {
+    return $chain
+  }
+  for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
+    if {![scan_is_first_stage [[lindex $chain $i 0] getName] $patterns]} {
+      set item [lindex $chain $i]
+      set chain [lreplace $chain $i $i [lindex $chain end]]
+      lset chain end $item
+      break
+    }
+  }
+  return $chain
+}
+
+# Joins the flops from the head net on and returns the last flop's output net
+proc scan_connect {block chain head} {
+  set previous $head
+  foreach flop $chain {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous == "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]__qn"]
+      $qn connect $previous
+    }
+  }
+  return $previous
+}
+
+proc scan_report_chain {out port domain chain} {
+  set first [[lindex $chain 0 0] getName]
+  set last [[lindex $chain end 0] getName]
+  puts $out "$port $domain [llength $chain] $first $last"
+}
+
+proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
+  set block [ord::get_db_block]
+  set domains [scan_domains $chain_ports]
+  set out [open $report w]
+  puts $out "chain domain length first last"
+  dict for {domain ports} $chain_ports {
     set chains [scan_order [dict get $domains $domain] [llength $ports]]
     foreach port $ports chain $chains {
-      set names {}
-      foreach flop $chain {
-        lappend names [[lindex $flop 0] getName]
+      set chain [scan_fix_end $chain $first_stage_patterns]
+      set last [scan_connect $block $chain [scan_port_net $block "${in_bus}\[$port\]"]]
+      scan_drive_output $block "${out_bus}\[$port\]" $last
+      scan_report_chain $out $port $domain $chain
+    }
+  }
+  close $out
+}
+
+# RESTITCH AFTER PLACEMENT
+# The chains are first stitched after the first placement, so that the scan
+# ports get their pins and port buffers. They are then taken apart again
+# while the timing-driven placement runs, so that no scan wire pulls a
+# register out of its place, and stitched anew in the order of the final
+# places. The ends keep the port buffers' nets.
+proc scan_buffer_pin {net direction} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$direction eq "load" && [$iterm isInputSignal]} {
+      return $iterm
+    }
+    if {$direction eq "driver" && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_unstitch {chain_ports in_bus out_bus} {
+  set block [ord::get_db_block]
+  set ends [dict create]
+  dict for {domain ports} $chain_ports {
+    foreach port $ports {
+      set in_net [[$block findBTerm "${in_bus}\[$port\]"] getNet]
+      set buffer_input [scan_buffer_pin $in_net load]
+      if {$buffer_input ne ""} {
+        set head [[[$buffer_input getInst] findITerm Y] getNet]
+      } else {
+        set head $in_net
       }
-      # Never end a chain on a synchronizer's first stage
-      set end [expr {[llength $chain] - 1}]
-      if {[scan_is_first_stage [lindex $names end] $first_stage_patterns]} {
-        for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
-          if {![scan_is_first_stage [lindex $names $i] $first_stage_patterns]} {
-            set item [lindex $chain $i]
-            set chain [lreplace $chain $i $i [lindex $chain end]]
-            lset chain end $item
-            break
-          }
-        }
+      set out_term [$block findBTerm "${out_bus}\[$port\]"]
+      set buffer_output [scan_buffer_pin [$out_term getNet] driver]
+      if {$buffer_output ne ""} {
+        set tail [[$buffer_output getInst] findITerm A]
+        set tail_end [list INST [[$tail getInst] getName]]
+      } else {
+        set tail $out_term
+        set tail_end [list PIN [$out_term getName]]
       }
-      set previous [scan_port_net $block "${in_bus}\[$port\]"]
-      foreach flop $chain {
-        set inst [lindex $flop 0]
-        [$inst findITerm SI] connect $previous
-        set qn [$inst findITerm QN]
-        set previous [$qn getNet]
-        if {$previous == "NULL"} {
-          set previous [odb::dbNet_create $block "[$inst getName]__qn"]
-          $qn connect $previous
-        }
+      $tail disconnect
+      dict set ends $port [list [$head getName] $tail_end]
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+      incr count
+    }
+  }
+  puts "scan: $count scan inputs released"
+  return $ends
+}
+
+proc scan_restitch {chain_ports ends first_stage_patterns report} {
+  set block [ord::get_db_block]
+  set domains [scan_domains $chain_ports]
+  set out [open $report w]
+  puts $out "chain domain length first last"
+  dict for {domain ports} $chain_ports {
+    set chains [scan_order [dict get $domains $domain] [llength $ports]]
+    foreach port $ports chain $chains {
+      lassign [dict get $ends $port] head_name tail_end
+      set head [$block findNet $head_name]
+      if {$head == "NULL"} {
+        error "scan: head net $head_name of chain $port is gone"
       }
-      scan_drive_output $block "${out_bus}\[$port\]" $previous
-      set first [[lindex $chain 0 0] getName]
-      set last [[lindex $chain end 0] getName]
-      puts $out "$port $domain [llength $chain] $first $last"
+      set chain [scan_fix_end $chain $first_stage_patterns]
+      set last [scan_connect $block $chain $head]
+      lassign $tail_end kind name
+      if {$kind eq "PIN"} {
+        [$block findBTerm $name] connect $last
+      } else {
+        [[$block findInst $name] findITerm A] connect $last
+      }
+      scan_report_chain $out $port $domain $chain
     }
   }
   close $out

@@ -20,6 +20,7 @@ set scan_out_bus scan_out
 set scan_chains {clk_core {32 33 34 35 36 37} clk_fab {38 39}}
 set scan_exclude {}
 set scan_first_stage {*stage1_q*}
+set scan_restitch 0
 
 # ROUTING
 # The partitions take every layer up to M6 over their area and the staging

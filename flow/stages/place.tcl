@@ -31,6 +31,9 @@ if {$repin_after_placement} {
 
 # PORT BUFFERS AND DESIGN REPAIR
 buffer_ports -inputs -outputs
+if {$scan_restitch} {
+  set scan_ends [scan_unstitch $scan_chains $scan_in_bus $scan_out_bus]
+}
 estimate_parasitics -placement
 repair_design
 
@@ -38,6 +41,9 @@ repair_design
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 if {$region_release eq "timing"} {
   puts "regions released: [region_release]"
+}
+if {$scan_restitch} {
+  scan_restitch $scan_chains $scan_ends $scan_first_stage $build_dir/reports/scan_chains.txt
 }
 estimate_parasitics -placement
 repair_design
