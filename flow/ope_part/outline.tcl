@@ -1,6 +1,10 @@
-set outline_target_util 0.57
+# Growth is the routed partition's (run P10): scan swap 1.12 times the
+# synthesized cell area, then tree, repair and hold 1.054 times that. The
+# aim lies a little above 57%, because the die goal of 24,900 um2 holds at
+# that area only from about 57.3% up.
+set outline_target_util 0.577
 set outline_scan_growth 1.12
-set outline_repair_growth 1.15
+set outline_repair_growth 1.054
 set outline_tap_share 0.006
 set outline_bank_columns 4
 set outline_bank_rows 2
