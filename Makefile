@@ -219,7 +219,7 @@ $(TOP)/eco.odb: $(TOP)/eco.stamp
 KLAYOUT ?= klayout
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-# SRAM models of the platform have no layout and stay as abstracts.
+# SRAM models of the platform have no layout and are written as empty cells.
 EMPTY_CELLS := fakeregfile_* fakeram_*
 
 # $(1) build folder, $(2) LEFs, $(3) extra GDS, $(4) last stage
@@ -424,38 +424,7 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty and SPEF for each corner, the routed netlist and one SDC
-# for each mode, of both levels, collected in one folder.
-TOP_VIEWS = $(TOP)/views/ope_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/ope_top_$(corner).lib)
-HANDOFF := $(BUILD)/handoff
-MODES := func shift capture
-
-$(TOP)/views.stamp: $(TOP)/eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/eco.odb $(TOP_SDC_ALL) flow/stages/views.tcl $(FLOW_LIB) $(wildcard flow/ope_top/*.tcl)
-$(TOP)/views/ope_top_%.lib: $(TOP)/views.stamp
-	mkdir -p $(TOP)/views
-	$(top_env) CORNERS=$* VIEW_STAGE=eco WRITE_ABSTRACT=$(if $(filter ss,$*),1,0) \
-	  $(call run_layout,flow/stages/views.tcl,$(TOP)/views_$*.log)
-$(TOP)/views/ope_top.lef: $(TOP)/views/ope_top_ss.lib
-
-# $(1) level, $(2) build folder, $(3) layout environment
-define collect_handoff
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/final.gds $(2)/final.v $(2)/views/$(1).lef $(2)/views/$(1)_*.lib $(2)/views/$(1)_*.spef $(HANDOFF)/$(1)/
-	for mode in $(MODES); do \
-	  $(3) CORNERS=ss MODE_SDC=$(SDC_DIR)/$(1)/$$mode.sdc MODE_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
-	  $(call run_layout,scripts/write_mode_sdc.tcl,$(HANDOFF)/$(1)/sdc_$$mode.log) || exit 1; \
-	done
-	rm -f $(HANDOFF)/$(1)/*.log $(HANDOFF)/$(1)/*.log.out
-endef
-
-.PHONY: handoff
-handoff: $(PART)/final.gds $(TOP)/final.gds $(PART_VIEWS) $(TOP_VIEWS)
-	$(call collect_handoff,ope_part,$(PART),$(part_env))
-	$(call collect_handoff,ope_top,$(TOP),$(top_env))
-	cp flow/ope_top/pin_order.txt $(HANDOFF)/ope_top/
-	ls -l $(HANDOFF)/ope_part $(HANDOFF)/ope_top
+include flow/handoff.mk
 
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, in mission mode: scan

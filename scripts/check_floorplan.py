@@ -9,8 +9,8 @@ import sys
 from collections import defaultdict
 
 TARGETS = {
-    "ope_part": {"signal_layers": "M2-M6", "max_util": 0.57, "chains": 8, "min_chain_port": 0},
-    "ope_top": {"signal_layers": "M2-M7", "max_util": None, "chains": 8, "min_chain_port": 32},
+    "ope_part": {"signal_layers": "M2-M6", "max_util": 0.57, "chains": 8, "min_chain_port": 0, "pin_order": False},
+    "ope_top": {"signal_layers": "M2-M7", "max_util": None, "chains": 8, "min_chain_port": 32, "pin_order": True},
 }
 MAX_SLVT_SHARE = 0.28
 TAP_REACH_UM = 30.0
@@ -88,6 +88,45 @@ def sections(text):
     return found
 
 
+def parse_pins(section, units):
+    pins = {}
+    for record in section.split(";"):
+        words = record.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        item = {"layer": None, "x": None, "y": None}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                item["layer"] = words[index + 1]
+            if word in ("PLACED", "FIXED"):
+                item["x"] = float(words[index + 2]) / units
+                item["y"] = float(words[index + 3]) / units
+        pins[words[1]] = item
+    return pins
+
+
+def read_def_pins(path):
+    """Die and pins of a DEF, read only as far as its PINS section, for routed layouts."""
+    if not path.is_file():
+        raise SystemExit(f"FAIL  {path} is missing")
+    units, die, lines = None, None, None
+    with open(path) as layout:
+        for line in layout:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                die = [float(v) / units for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", line).groups()]
+            elif lines is None and re.match(r"PINS \d+ ;", line):
+                lines = []
+            elif lines is not None and line.startswith("END PINS"):
+                break
+            elif lines is not None:
+                lines.append(line)
+    if units is None or die is None or lines is None:
+        raise SystemExit(f"FAIL  {path} has no UNITS, DIEAREA or PINS section")
+    return {"die": die, "pins": parse_pins("".join(lines), units)}
+
+
 def read_def(path):
     text = pathlib.Path(path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -110,19 +149,7 @@ def read_def(path):
                 item["y"] = float(words[index + 3]) / units
                 item["orient"] = words[index + 5]
         components[words[1]] = item
-    pins = {}
-    for record in parts["PINS"].split(";"):
-        words = record.split()
-        if len(words) < 2 or words[0] != "-":
-            continue
-        item = {"layer": None, "x": None, "y": None}
-        for index, word in enumerate(words):
-            if word == "LAYER":
-                item["layer"] = words[index + 1]
-            if word in ("PLACED", "FIXED"):
-                item["x"] = float(words[index + 2]) / units
-                item["y"] = float(words[index + 3]) / units
-        pins[words[1]] = item
+    pins = parse_pins(parts["PINS"], units)
     nets = {}
     for record in parts["NETS"].split(";"):
         words = record.split()
@@ -396,6 +423,44 @@ def check_fifo_slices(misses, design, settings, core):
                  + (f" (fewest: {worst[1]})" if worst[1] else ""))
 
 
+def check_pin_edge(misses, design):
+    die = design["die"]
+    signal_pins = {name: pin for name, pin in design["pins"].items() if name not in ("VDD", "VSS")}
+    off_south = [name for name, pin in signal_pins.items() if pin["y"] is None or pin["y"] - die[1] > SOUTH_EDGE_UM]
+    misses.check("pins on south edge", not off_south, ", ".join(off_south[:3]) or f"{len(signal_pins)} pins")
+    return signal_pins
+
+
+def check_pin_order(misses, signal_pins, order_file, required):
+    """Every pin of the layout in the file, and the file's order from the west end to the east."""
+    if not order_file.is_file():
+        if required:
+            misses.check("pin order", False, f"{order_file} is missing")
+        return
+    order = [line.strip() for line in order_file.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    problems = []
+    if len(order) != len(set(order)):
+        problems.append("a pin is listed twice")
+    absent = [name for name in order if name not in signal_pins]
+    if absent:
+        problems.append(f"{len(absent)} listed pins not in the layout, such as {absent[0]}")
+    unlisted = sorted(set(signal_pins) - set(order))
+    if unlisted:
+        problems.append(f"{len(unlisted)} pins of the layout not listed, such as {unlisted[0]}")
+    placed = [(name, signal_pins[name]["x"]) for name in order if name in signal_pins]
+    unplaced = [name for name, x in placed if x is None]
+    if unplaced:
+        problems.append(f"{len(unplaced)} listed pins unplaced, such as {unplaced[0]}")
+    steps = [(west, east) for west, east in zip(placed, placed[1:])
+             if west[1] is not None and east[1] is not None and east[1] <= west[1]]
+    if steps:
+        (west, west_x), (east, east_x) = steps[0]
+        problems.append(f"{len(steps)} out of the file's order, first {east} at {east_x:.3f} um"
+                        f" after {west} at {west_x:.3f} um")
+    misses.check("pin order", not problems,
+                 "; ".join(problems) or f"{len(order)} pins west to east as {order_file} lists them")
+
+
 def check_taps(misses, design, macros):
     taps = defaultdict(list)
     for item in design["components"].values():
@@ -427,15 +492,26 @@ def main():
     parser.add_argument("--build", required=True, type=pathlib.Path)
     parser.add_argument("--stage", default="place")
     parser.add_argument("--flow", default="flow", type=pathlib.Path)
-    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--lefs", nargs="+")
+    parser.add_argument("--order", type=pathlib.Path, help="pin-order file, by default the block's own in the flow")
+    parser.add_argument("--pins-only", action="store_true", help="check only the pins' edge and order")
     args = parser.parse_args()
 
     target = TARGETS[args.block]
+    order_file = args.order or args.flow / args.block / "pin_order.txt"
+    misses = Misses(args.block)
+    if args.pins_only:
+        design = read_def_pins(args.build / f"{args.stage}.def")
+        signal_pins = check_pin_edge(misses, design)
+        check_pin_order(misses, signal_pins, order_file, target["pin_order"])
+        return 0 if misses.report() else 1
+    if not args.lefs:
+        parser.error("--lefs is needed unless --pins-only is given")
+
     macros = read_lefs(args.lefs)
     design = read_def(args.build / f"{args.stage}.def")
     settings = read_settings(args.flow / args.block / "setup.tcl")
     settings.update(read_settings(args.flow / args.block / "outline.tcl"))
-    misses = Misses(args.block)
 
     components = design["components"]
     unknown = sorted({item["master"] for item in components.values() if item["master"] not in macros})
@@ -506,11 +582,7 @@ def main():
                      f"{aspect:.2f} wide to high (range {TOP_ASPECT[0]}..{TOP_ASPECT[1]})")
         check_fifo_slices(misses, design, settings, core)
 
-    die = design["die"]
-    pins = design["pins"]
-    signal_pins = {name: pin for name, pin in pins.items() if name not in ("VDD", "VSS")}
-    off_south = [name for name, pin in signal_pins.items() if pin["y"] is None or pin["y"] - die[1] > SOUTH_EDGE_UM]
-    misses.check("pins on south edge", not off_south, ", ".join(off_south[:3]) or f"{len(signal_pins)} pins")
+    signal_pins = check_pin_edge(misses, design)
 
     layers = settings["signal_layers"]
     misses.check("routing layers", layers == target["signal_layers"], f"signal layers {layers}, specification {target['signal_layers']}")
@@ -519,13 +591,7 @@ def main():
             if pin["layer"] and LAYER_ORDER.index(pin["layer"]) > LAYER_ORDER.index(top_layer)]
     misses.check("pin layers", not high, ", ".join(high[:3]) or f"none above {top_layer}")
 
-    order_file = args.flow / args.block / "pin_order.txt"
-    if order_file.is_file():
-        order = [line.strip() for line in order_file.read_text().splitlines() if line.strip() and not line.startswith("#")]
-        xs = [signal_pins[name]["x"] if name in signal_pins else None for name in order]
-        in_order = None not in xs and all(a < b for a, b in zip(xs, xs[1:]))
-        misses.check("pin order", in_order and len(order) == len(signal_pins),
-                     f"{len(order)} pins in the file, {len(signal_pins)} in the layout")
+    check_pin_order(misses, signal_pins, order_file, target["pin_order"])
 
     check_taps(misses, design, macros)
     check_chains(misses, design, settings, args.block, macros)

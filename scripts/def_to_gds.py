@@ -56,10 +56,18 @@ missing = sorted(name for name in abstract_names - replaced
 if missing:
     fail(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
+# BLACK BOXES
+# The SRAM models have no layout of their own, and integration merges the
+# memories' layouts in their place. They are written as empty cells, as the
+# platform's own flow writes them, so their abstracts' pins and supply strips
+# are never read as drawn metal.
+black_boxes = sorted(abstract_names - replaced)
+for name in black_boxes:
+    layout.cell(layout.cell_by_name(name)).clear_shapes()
+
 # WRITE
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.select_cell(top.cell_index())
 layout.write(out, save)
-kept = sorted(abstract_names - replaced)
-print(f"def_to_gds: wrote {out} with {len(replaced)} cell layouts; abstracts kept: {' '.join(kept) or 'none'}")
+print(f"def_to_gds: wrote {out} with {len(replaced)} cell layouts; empty black boxes: {' '.join(black_boxes) or 'none'}")

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $flow_dir/$block/setup.tcl
 
-load_stage route
+load_stage $::env(MODE_STAGE)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]

@@ -19,7 +19,7 @@ if {$built} {
 # PARASITICS
 # A routed stage is extracted; the SPEF goes to a file of this corner's own
 # session, since the views are written one corner a session.
-if {$::env(VIEW_STAGE) in {route final}} {
+if {$::env(VIEW_STAGE) in {route eco final}} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $build_dir/views/${top_module}_$main_corner.spef
   write_spef $spef
