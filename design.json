@@ -74,6 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=dense",
       "+test=full_load",
       "+test=idle",
       "+test=quarter",

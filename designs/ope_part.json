@@ -63,6 +63,7 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
+      "+test=dense",
       "+test=full_load",
       "+test=idle",
       "+test=quarter",

@@ -205,6 +205,28 @@ window runs from the first operand beat taken to the header of the second
 result, which the engine sends a few cycles after the last product of the
 second tile has been added.
 
+With both operands fully dense (128 activations and C weights in every step),
+two back-to-back tiles of 64 steps must average at least 15.2 L products a
+cycle (95% of peak), measured over the same window.
+
+Input buffering
+~~~~~~~~~~~~~~~
+
+The engine stores every beat of a taken ACT or WGT packet in one of two staging
+halves of 256 beats, one beat a row, while the partitions read their steps from
+the other half. A half holds the steps of one tile, and a step is never split
+between halves. An ACT packet with n ones that would start at row R is stored
+in the current half only when R + 1 + ceil(n / 32) + 5 <= 256, which leaves room
+for its values and a WGT of five beats. Otherwise, and after the END of a tile,
+the half is closed, and the next beat waits for the other half. That half is
+free again once every partition has read all the steps in it. A half may also
+be closed after any complete step when a partition would otherwise wait for
+work.
+
+While the next beat waits for a free half, the engine takes exactly 16 more
+beats after the closing beat (the ACT header that did not fit, or the END) and
+then holds ``in_ready`` low.
+
 Where requests meet
 -------------------
 

@@ -90,6 +90,14 @@ def workload():
     return run
 
 
+def dense():
+    generator = random.Random(112)
+    run = Run("dense")
+    for tile_id in (0x0B01, 0x0B02):
+        run.add(random_tile(generator, tile_id, 64, density=1.0))
+    return run
+
+
 # STAGING HALVES
 
 STAGE_ROWS = 256
@@ -403,6 +411,27 @@ def cancellation_tile(tile_id):
     return beats + om.encode_end()
 
 
+# Steps of the range tile. Every cell first reaches the largest finite FP32
+# magnitude, (2^24 - 1) 2^104, from three exact products, and the last step
+# adds a row value times a column weight near half a unit in the last place.
+RANGE_STEPS = [0x7F7F, 0x7B7F, 0x777F]
+RANGE_ROW_VALUES = [0x7300, 0x7280, 0x7301, 0x0000]
+RANGE_COLUMN_WEIGHTS = [ONE, TWO, HALF, MINUS_ONE]
+
+
+def range_tile(tile_id):
+    """Sums at the top of the FP32 range, rounding to the largest finite value or overflowing, at every bank."""
+    def sign(row):
+        return 0x8000 if row % 8 >= 4 else 0
+
+    beats = om.encode_config(tile_id)
+    for value in RANGE_STEPS:
+        beats += step({row: value | sign(row) for row in range(om.ROWS)}, {column: ONE for column in range(COLUMNS)})
+    activations = {row: RANGE_ROW_VALUES[row % 4] | sign(row) for row in range(om.ROWS)}
+    weights = {column: RANGE_COLUMN_WEIGHTS[column % 4] for column in range(COLUMNS)}
+    return beats + step(activations, weights) + om.encode_end()
+
+
 def protocol():
     generator = random.Random(108)
     run = Run("protocol")
@@ -453,6 +482,7 @@ def protocol():
     run.add(corner_tile(0x0712, True, False))
     run.add(cancellation_tile(0x0713))
     run.add(position_tile(0x0714))
+    run.add(range_tile(0x0715))
     return run
 
 
@@ -579,7 +609,7 @@ def write(run):
           f"  tiles {len(tiles):2d}  steps {steps:4d}  products {products:8d}")
 
 
-RUNS = [workload, full_load, idle, quarter, repeat, backpressure, two_tiles, protocol,
+RUNS = [workload, dense, full_load, idle, quarter, repeat, backpressure, two_tiles, protocol,
         reset_core, reset_fab, reset_both]
 
 

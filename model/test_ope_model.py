@@ -162,6 +162,20 @@ def test_sum_overflow_gives_infinity():
     assert fp32_add(F_MAX, 0x72FFFFFF) == F_MAX
 
 
+def test_exact_products_reach_the_largest_sum():
+    total = POSITIVE_ZERO
+    negative = POSITIVE_ZERO
+    for value in (0x7F7F, 0x7B7F, 0x777F):
+        total = fp32_add(total, bf16_mul(value, ONE))
+        negative = fp32_add(negative, bf16_mul(value | 0x8000, ONE))
+    assert total == F_MAX
+    assert negative == F_MAX | 1 << 31
+    assert fp32_add(total, bf16_mul(0x7300, ONE)) == POSITIVE_INFINITY
+    assert fp32_add(total, bf16_mul(0x7300, HALF)) == F_MAX
+    assert fp32_add(total, bf16_mul(0x7300, MINUS_ONE)) == F_MAX - 1
+    assert fp32_add(negative, bf16_mul(0xF301, ONE)) == NEGATIVE_INFINITY
+
+
 def test_infinity_and_nan_sums():
     assert fp32_add(POSITIVE_INFINITY, F_MINUS_ONE) == POSITIVE_INFINITY
     assert fp32_add(NEGATIVE_INFINITY, NEGATIVE_INFINITY) == NEGATIVE_INFINITY

@@ -16,7 +16,6 @@ module ope_tb;
   localparam real RESET_NS = 8.0;
   localparam real READY_LIMIT_NS = 300.0;
   localparam real IDLE_PAUSE_NS = 2000.0;
-  localparam int STALL_LIMIT = 8000;  // clk_fab cycles without any beat taken
   localparam int QUIET_CYCLES = 100;  // checked after the last expected beat
   localparam int CORE_WINDOW = 4;     // clk_fab edges in which in_ready may still be high
   localparam real DRIVE_NS = 0.1;     // inputs change this long after a clk_fab edge
@@ -24,6 +23,14 @@ module ope_tb;
   localparam int CUT_BEATS [3] = '{1, RESULT_DATA_BEATS / 3, RESULT_DATA_BEATS - 4};  // result beats taken before a lone reset
   localparam int LONG_STALL_EVERY = 160;  // result beats taken between long out_ready stalls
   localparam int LONG_STALL_CYCLES = 300;
+  localparam real DENSE_PEAK_PCT = 95.0;    // fully dense tiles, share of peak at least
+  localparam int STAGE_ROWS = 256;
+  localparam int WGT_ROWS_MAX = 5;          // rows kept free for the WGT at an ACT header
+  localparam int HELD_BEATS = 16;           // beats taken after the closing beat of a half
+  localparam int STALL_DETECT = 40;         // clk_fab cycles of refused offers that count as a stall
+  localparam int STAGED_BEATS = 2 * STAGE_ROWS + HELD_BEATS;
+  localparam int STEP_ROWS_MIN = 3 + WEIGHT_LANES;      // beats of a step with a full partition's work
+  localparam int STEP_CYCLES_LIMIT = 320;               // 256 issue cycles and the step change
   localparam int REPEAT_RESET = 4;          // lone core reset that is applied twice
   localparam real REPEAT_GAP_NS = 2.0;      // from the first release to the second assertion
 
@@ -76,6 +83,8 @@ module ope_tb;
   reset_kind_t reset_kind = RESET_BOTH;
   bit          backpressure = 1'b0;
   bit          measure_throughput = 1'b0;
+  bit          dense_floor = 1'b0;
+  bit          staging_check = 1'b0;
   bit          idle_pause = 1'b0;
   bit          test_mode_reset = 1'b0;
 
@@ -162,6 +171,13 @@ module ope_tb;
   int          act_ones;
   longint      products = 0;
 
+  // Staging halves as the packet rules fill them
+  int          beats_taken = 0;
+  int          stage_row = 0;
+  bit          stage_counted = 1'b0;     // an END has started a half at row 0
+  int          stall_points[$];          // beats taken when the input may stall
+  int          refused_edges = 0;
+
   // Output side
   int          exp_index = 0;
   bit          out_open = 1'b0;
@@ -172,6 +188,7 @@ module ope_tb;
   realtime     first_operand_time = -1.0;
   realtime     second_header_time = -1.0;
   int          idle_cycles = 0;
+  int          stall_limit_cycles;
   int          driver_index = 0;
 
   // CLOCKS
@@ -235,11 +252,15 @@ module ope_tb;
       void'(draw(i));
     end
     fab_phase_ps = 1 + int'(draw(RNG_RESET) % 998);
+    stall_limit_cycles = (STAGED_BEATS + STEP_ROWS_MIN - 1) / STEP_ROWS_MIN * STEP_CYCLES_LIMIT
+                         * core_period_ps / FAB_PERIOD_PS;
     if (test_name == "reset_core") reset_kind = RESET_CORE;
     else if (test_name == "reset_fab") reset_kind = RESET_FAB;
     else reset_kind = RESET_BOTH;
     backpressure = (test_name == "backpressure");
-    measure_throughput = (test_name == "workload");
+    dense_floor = (test_name == "dense");
+    staging_check = (test_name == "full_load");
+    measure_throughput = (test_name == "workload") || dense_floor;
     idle_pause = (test_name == "idle");
     test_mode_reset = (test_name == "reset_fab");
     $display("BENCH run %s, seed %0d, clk_core %0d ps, clk_fab %0d ps from %0d ps, L = %0d",
@@ -393,6 +414,16 @@ module ope_tb;
       if ((packet_type == TYPE_ACT || packet_type == TYPE_WGT) && first_operand_time < 0.0) begin
         first_operand_time = $realtime;
       end
+
+      // An ACT header that leaves no room for its values and a full WGT closes the half
+      if (in_tile && packet_type == TYPE_ACT && !act_pending
+          && stage_row + packet_length + WGT_ROWS_MAX > STAGE_ROWS) begin
+        stall_points.push_back(beats_taken + 1 + HELD_BEATS);
+        stage_row = 0;
+      end
+    end
+    if (in_tile && ((packet_type == TYPE_ACT && !act_pending) || (packet_type == TYPE_WGT && act_pending))) begin
+      stage_row++;
     end
     packet_beats++;
     in_packet = !last;
@@ -424,6 +455,9 @@ module ope_tb;
           in_tile = 1'b0;
           act_pending = 1'b0;
           ends_in_segment++;
+          stall_points.push_back(beats_taken + 1 + HELD_BEATS);
+          stage_row = 0;
+          stage_counted = 1'b1;
         end
       end
       default: ;
@@ -468,6 +502,8 @@ module ope_tb;
       results_taken++;
       packet_beats_taken = 0;
       if (results_taken == 2) second_header_time = $realtime;
+      $display("BENCH result header %0d at %0.3f ns, %0.1f clk_core cycles after the first operand beat",
+               results_taken, $realtime, ($realtime - first_operand_time) / (core_period_ps / 1000.0));
     end
     packet_beats_taken++;
     out_open = !out_mem[exp_index][512];
@@ -586,17 +622,39 @@ module ope_tb;
       if (rst_fab_n === 1'b1 && in_valid && in_ready === 1'b1) begin
         idle_cycles = 0;
         input_taken(in_data, in_last);
+        beats_taken++;
       end
       if (rst_fab_n === 1'b1 && out_valid === 1'b1 && out_ready) begin
         idle_cycles = 0;
         output_taken(out_data, out_last);
       end
+
+      // Staging stalls
+      if (rst_fab_n === 1'b1 && !in_block && in_valid && in_ready !== 1'b1) begin
+        refused_edges++;
+      end else begin
+        refused_edges = 0;
+      end
+      if (staging_check && stage_counted && refused_edges == STALL_DETECT) begin
+        bit known;
+        known = 1'b0;
+        foreach (stall_points[i]) begin
+          if (stall_points[i] == beats_taken) known = 1'b1;
+        end
+        if (!known) begin
+          fail($sformatf("input stalled after %0d beats taken, not %0d beats after the closing beat of a staging half",
+                         beats_taken, HELD_BEATS));
+        end else begin
+          $display("BENCH staging stall after %0d beats taken", beats_taken);
+        end
+      end
+
       offered_pending = (rst_fab_n === 1'b1 && out_valid === 1'b1 && !out_ready);
       offered_beat = {out_last, out_data};
       offered_resets = fab_resets;
 
       if (pausing) idle_cycles = 0;
-      if (idle_cycles > STALL_LIMIT) begin
+      if (idle_cycles > stall_limit_cycles) begin
         fail($sformatf("watchdog: no beat taken for %0d clk_fab cycles (input beat %0d of %0d, output beat %0d of %0d)",
                        idle_cycles, driver_index, in_count, exp_index, out_count));
         finish_run();
@@ -900,7 +958,14 @@ module ope_tb;
         cycles = (second_header_time - first_operand_time) / (core_period_ps / 1000.0);
         percent = 100.0 * real'(products) / (cycles * real'(PEAK_PRODUCTS));
         $display("BENCH %0d products in %0.1f clk_core cycles", products, cycles);
-        $display("FIGURE sustained_peak_pct %0.2f", percent);
+        if (dense_floor) begin
+          $display("FIGURE dense_peak_pct %0.2f", percent);
+          if (percent < DENSE_PEAK_PCT) begin
+            fail($sformatf("fully dense tiles at %0.2f%% of peak, below %0.1f%%", percent, DENSE_PEAK_PCT));
+          end
+        end else begin
+          $display("FIGURE sustained_peak_pct %0.2f", percent);
+        end
       end
     end
     if (test_mode_reset) reset_in_test_mode();

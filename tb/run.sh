@@ -8,7 +8,7 @@ period=${PERIOD_NS:-0.714}
 simulator=${1:-}
 cd "$root"
 
-runs=(workload full_load idle quarter repeat backpressure two_tiles protocol reset_core reset_fab
+runs=(workload dense full_load idle quarter repeat backpressure two_tiles protocol reset_core reset_fab
   reset_both)
 if [[ -n ${RUNS:-} ]]; then
   read -r -d '' -a runs <<< "$RUNS" || true
