@@ -288,6 +288,11 @@ Scan plan
   first global placement, with chains by clock domain and never mixed. Within
   each half of a chain's strip the flops behind one clock gate stay together,
   because scan neighbours on different gated branches need hold buffers.
+* The partition's chains are taken apart again for the timing-driven
+  placement and stitched anew in the order of the final places, so that no
+  scan wire draws a bank register out of its pipeline channel. The top keeps
+  its chains from the first placement, because the later stitch cost it
+  176 ps of setup at global route (Closure runs).
 * Each partition has eight chains on its own ports (``scan_in``,
   ``scan_out`` bits 0 to 7), about 1,660 flops each at two lanes. The top
   passes them to chains 8 p to 8 p + 7 of its ports and adds six chains on
@@ -461,19 +466,23 @@ Quantity                         Value        Source
 ===============================  ===========  =============================================
 Synthesized cell area            *A*          the netlist, macros excluded
 Scan swap growth                 1.12         SDFH flops replace DFFHQN flops
-Tree, repair and hold growth     1.15         allowance from scan netlist to routing
+Tree, repair and hold growth     1.054        measured from scan netlist to routing (run P10)
 Tap share of the core            0.6%         TAPCELL every 25 um and at row ends
 Bank SRAMs (8)                   2,247 um2    8 x 8.36 x 33.6 um
-Target utilization               57%          the specification
+Aim                              57.7%        the specification's 57%, within the die goal
 ===============================  ===========  =============================================
 
 The core area is then
 
-    core = (1.12 x 1.15 x A + 2,247 um2) / (0.57 - 0.006)
+    core = (1.12 x 1.054 x A + 2,247 um2) / (0.577 - 0.006)
 
-The synthesis of commit 09d69c8 gave *A* = 9,111 um2, so the core was 24,791 um2. The
-partition RTL of commit 9d525d6 is larger, and the same rule gives a core of
-149.5 x 179.0 um (run P5 of the runs table).
+Until the freeze the tree, repair and hold growth was an allowance of 1.15.
+The routed partition of run P10 took 1.054 (1.18 times *A* in all, against the
+1.29 allowed), and routed at 52.8%. The frozen RTL gives *A* = 9,755 um2, so
+the core is 143.86 x 167.67 um (24,120 um2) and the die 146.02 x 169.83 um
+(24,798 um2). The locked die goal of 24,900 um2 holds at the routed area only
+from about 57.3% up, so the aim lies at 57.7% without taps. The routed
+partition of run P11 is at 57.6% (Closure runs).
 
 The eight banks stand in two rows of four along the north edge. Columns 0 and
 2 are mirrored, so that each pair of columns has its pins on a shared channel,
@@ -496,12 +505,12 @@ partition core height *h* is the positive root of
 
     2 h^2 + (2 (2 m + B) - 8 m - 3 c) h - 4 core = 0
 
-At 24,791 um2 that is h = 170.91 um (633 rows), and the width is the core
-area over that height, rounded up to 0.432 um, 145.15 um. The bank rows then
-fill the north 39% of the core and the two pipeline channels are 54.8 um wide.
-The width is never less than the four columns, two channels of 20 um and the
-2.16 um gap between the middle columns (75.6 um). The die adds 1.08 um on
-every side (147.3 x 173.1 um).
+At the frozen RTL's core area that is h = 167.67 um (621 rows), and the width
+is the core area over that height, rounded up to 0.432 um, 143.86 um. The bank
+rows then fill the north 40% of the core and the two pipeline channels are
+54.1 um wide. The width is never less than the four columns, two channels of
+20 um and the 2.16 um gap between the middle columns (75.6 um). The die adds
+1.08 um on every side (146.02 x 169.83 um).
 
 The top follows from the partition row. Its core is four partition widths
 plus three channels of 12 um, and its height is the partition, the spine band
@@ -512,7 +521,8 @@ bands and M6 over the SRAMs. With feeder and FIFO bands of 20 and 16 um the
 global route of the top overflowed by some 30,000 tracks, nearly all
 horizontal, at both bands on either side of the SRAM group; with 40 and 24 um
 it came to 4,800 (run T13). The partition outline still follows from a band
-of 140 um, so the top core is 639.4 x 347.5 um, 1.83 times as wide as high. The partition pitch is rounded
+of 140 um, so the top core is 620.4 x 338.0 um, 1.83 times as wide as high, with
+channels of 11.95 um between the partitions. The partition pitch is rounded
 down to the 0.144 um grid on which macros are placed, so that no channel grows
 beyond 12 um. The staging SRAMs stand at the centre in four mirrored pairs,
 each pair's pins on a 20 um channel between them. A soft blockage over each
