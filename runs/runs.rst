@@ -310,3 +310,69 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 142,115 um2, 64%
      - Sign-off of the second pass
+   * - P11
+     - 2b87c1a
+     - ope_part
+     - routed
+     - +9.9
+     - 0
+     - +30.4
+     - 306
+     - 0
+     - 13,872 um2, 58%
+     - Closure runs
+   * - T18
+     - c139f4c, top chains stitched after placement
+     - ope_top
+     - global route, stopped
+     - -197.1
+     - -250,184
+     - -29.5
+     - 5,502
+     - n/a
+     - 130,695 um2, 62% (placed)
+     - Closure runs
+   * - T19
+     - 2b87c1a
+     - ope_top
+     - routed, ECO
+     - +10.3
+     - 0
+     - +22.3
+     - 2,910
+     - 0
+     - 133,923 um2, 64%
+     - Closure runs
+   * - C2
+     - 2b87c1a, tree balance judged by skew
+     - ope_top
+     - cts
+     - -61.3
+     - n/a
+     - +3.2
+     - n/a
+     - n/a
+     - n/a
+     - Closure runs
+   * - C3
+     - 2b87c1a, tree skew bound 15 ps
+     - ope_top
+     - cts
+     - -47.8
+     - -4,777
+     - +5.1
+     - n/a
+     - n/a
+     - 132,278 um2, 63%
+     - Closure runs
+   * - C4
+     - 2b87c1a, no hold repair at the tree
+     - ope_top
+     - routed, ECO
+     - +10.3
+     - 0
+     - +20.0
+     - 2,926
+     - 0
+     - 133,794 um2, 64%
+     - Closure runs
