@@ -248,7 +248,9 @@ proc scan_report_chain {out port domain chain} {
   puts $out "$port $domain [llength $chain] $first $last"
 }
 
-proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
+# Orders the chains of every domain and hands each to a procedure that joins
+# its ends, with the block, the chain's port index and its flops
+proc scan_build {chain_ports first_stage_patterns report join} {
   set block [ord::get_db_block]
   set domains [scan_domains $chain_ports]
   set out [open $report w]
@@ -257,12 +259,20 @@ proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
     set chains [scan_order [dict get $domains $domain] [llength $ports]]
     foreach port $ports chain $chains {
       set chain [scan_fix_end $chain $first_stage_patterns]
-      set last [scan_connect $block $chain [scan_port_net $block "${in_bus}\[$port\]"]]
-      scan_drive_output $block "${out_bus}\[$port\]" $last
+      {*}$join $block $port $chain
       scan_report_chain $out $port $domain $chain
     }
   }
   close $out
+}
+
+proc scan_join_ports {in_bus out_bus block port chain} {
+  set last [scan_connect $block $chain [scan_port_net $block "${in_bus}\[$port\]"]]
+  scan_drive_output $block "${out_bus}\[$port\]" $last
+}
+
+proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
+  scan_build $chain_ports $first_stage_patterns $report [list scan_join_ports $in_bus $out_bus]
 }
 
 # RESTITCH AFTER PLACEMENT
@@ -323,29 +333,21 @@ proc scan_unstitch {chain_ports in_bus out_bus} {
   return $ends
 }
 
-proc scan_restitch {chain_ports ends first_stage_patterns report} {
-  set block [ord::get_db_block]
-  set domains [scan_domains $chain_ports]
-  set out [open $report w]
-  puts $out "chain domain length first last"
-  dict for {domain ports} $chain_ports {
-    set chains [scan_order [dict get $domains $domain] [llength $ports]]
-    foreach port $ports chain $chains {
-      lassign [dict get $ends $port] head_name tail_end
-      set head [$block findNet $head_name]
-      if {$head == "NULL"} {
-        error "scan: head net $head_name of chain $port is gone"
-      }
-      set chain [scan_fix_end $chain $first_stage_patterns]
-      set last [scan_connect $block $chain $head]
-      lassign $tail_end kind name
-      if {$kind eq "PIN"} {
-        [$block findBTerm $name] connect $last
-      } else {
-        [[$block findInst $name] findITerm A] connect $last
-      }
-      scan_report_chain $out $port $domain $chain
-    }
+proc scan_join_ends {ends block port chain} {
+  lassign [dict get $ends $port] head_name tail_end
+  set head [$block findNet $head_name]
+  if {$head == "NULL"} {
+    error "scan: head net $head_name of chain $port is gone"
   }
-  close $out
+  set last [scan_connect $block $chain $head]
+  lassign $tail_end kind name
+  if {$kind eq "PIN"} {
+    [$block findBTerm $name] connect $last
+  } else {
+    [[$block findInst $name] findITerm A] connect $last
+  }
+}
+
+proc scan_restitch {chain_ports ends first_stage_patterns report} {
+  scan_build $chain_ports $first_stage_patterns $report [list scan_join_ends $ends]
 }
