@@ -127,8 +127,10 @@ tapcell -distance $tap_distance \
 # POWER GRID
 # M8 and M9 carry the grid alone, as a dense mesh under the bumps. The M7
 # straps only take it down to the M6 pins of the partitions and the south band,
-# so one pair every 8.7 um is enough. Straps of 1.6 um on M8 and M9 need 1.0 um
-# of spacing over long runs, so VDD and VSS are spread evenly over the pitch.
+# so one pair every 8.7 um is enough. M8 and M9 take straps of the kit's
+# largest width, 2.0 um, which need 1.0 um of spacing over long runs, so VDD
+# and VSS are spread evenly over a 6.0 um pitch and each net has a third of
+# both layers.
 # Via arrays between M6 and M7 and between M8 and M9 get a wider cut pitch,
 # because the default arrays break the kit's via spacing rules.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -142,8 +144,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 8.704 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
