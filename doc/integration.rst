@@ -2,8 +2,8 @@ Denizli-OPE integration notes
 =============================
 
 Denizli-OPE goes to chip integration as one hard macro, ``ope_top``
-(641.52 x 349.65 um), which holds four instances of the hardened partition
-``ope_part`` (150.768 x 179.28 um) in a row along its north edge. Every port
+(622.512 x 340.200 um), which holds four instances of the hardened partition
+``ope_part`` (146.016 x 169.830 um) in a row along its north edge. Every port
 of the engine is on the south edge, where it abuts the NoC router. Signals use
 M2 to M7. M8 and M9 carry only the power grid, which is fed from bumps. The
 SRAMs are the platform's models (``fakeram_256x128`` and
@@ -30,10 +30,10 @@ Item                     Value
 Pins                     1,116 signal pins, no supply pins
 Shape                    M5, 0.024 x 0.084 um, from the die's south edge
 Pitch                    0.528 um
-Pin on line i            x = 26.412 + 0.528 i um (i from 0)
-Byte lanes 0 to 31       x = 26.412 to 296.220 um
-Control group            x = 296.748 to 344.796 um
-Byte lanes 32 to 63      x = 345.324 to 615.132 um
+Pin on line i            x = 16.908 + 0.528 i um (i from 0)
+Byte lanes 0 to 31       x = 16.908 to 286.716 um
+Control group            x = 287.244 to 335.292 um
+Byte lanes 32 to 63      x = 335.820 to 605.628 um
 =======================  ==================================================
 
 Lane k is ``in_data[8k+7:8k]`` followed by ``out_data[8k+7:8k]``, each bit
@@ -41,8 +41,8 @@ Lane k is ``in_data[8k+7:8k]`` followed by ``out_data[8k+7:8k]``, each bit
 ``scan_en``, ``scan_mode``, ``clk_fab``, ``rst_fab_n``, the six handshakes
 (``in_valid``, ``in_ready``, ``in_last``, ``out_valid``, ``out_ready``,
 ``out_last``), ``clk_core``, ``rst_core_n``, and ``scan_out[0]`` to
-``scan_out[39]``. The handshakes stand at x = 319.980 to 322.620 um. Their
-middle lies 0.54 um, about one pitch, east of the die's middle (320.76 um),
+``scan_out[39]``. The handshakes stand at x = 310.476 to 313.116 um. Their
+middle lies 0.54 um, about one pitch, east of the die's middle (311.256 um),
 because the group holds 44 pins west of them and 42 east.
 
 The router's pins must face ours at the same x. Two targets hold the layout
@@ -64,9 +64,9 @@ Clocks and port budgets
 ==========  ================  ==============  ==========  ========================================
 Clock       Period            Setup margin    Pin x       Serves
 ==========  ================  ==============  ==========  ========================================
-clk_core    714 ps (1.4 GHz)  21.5 ps         323.148 um  decoder, staging, distribution, drain,
+clk_core    714 ps (1.4 GHz)  21.5 ps         313.644 um  decoder, staging, distribution, drain,
                                                           the four partitions
-clk_fab     1,000 ps          30 ps           318.924 um  fabric side of both stream FIFOs
+clk_fab     1,000 ps          30 ps           309.420 um  fabric side of both stream FIFOs
 ==========  ================  ==============  ==========  ========================================
 
 Hold carries 8 ps of uncertainty on both clocks. In the shift mode both clocks
@@ -79,14 +79,16 @@ synchronized pointer qualifies, and the engine's own constraints bound those
 paths to 714 ps.
 
 Both clocks enter at the south centre. The insertion delay of the rising edge
-at SS on the routed top, from the ECO stage's clock report (run T17), is the
-following:
+at SS on the routed top, from the ECO stage's clock report (run T20), is the
+following. The figures carry the 5% early and late derates, and the earliest
+``clk_core`` sinks are the partitions' clock pins with the insertion delay of
+their timing views.
 
 ==========  ==============  ==============  ==========
 Clock       Earliest        Latest          Skew
 ==========  ==============  ==============  ==========
-clk_core    428.0 ps        544.7 ps        116.7 ps
-clk_fab     248.3 ps        324.2 ps        75.9 ps
+clk_core    397.7 ps        511.6 ps        114.0 ps
+clk_fab     277.9 ps        346.9 ps        69.0 ps
 ==========  ==============  ==============  ==========
 
 Port budgets are given against the clock as it reaches the engine's registers.
@@ -221,12 +223,12 @@ with 3.5 mW for each bank SRAM and 5 mW for each staging SRAM. We share it
 between the levels because their drops add.
 
 - Bumps are 16 um square in a checkerboard of 13 columns and 7 rows. Bump
-  (i, j) is centred at x = 20.76 + 50 i um, y = 24.825 + 50 j um, and is VDD
+  (i, j) is centred at x = 11.256 + 50 i um, y = 20.100 + 50 j um, and is VDD
   where i + j is even. That gives 46 VDD and 45 VSS bumps.
-- The top has a mesh of 1.6 um straps at a 6.4 um pitch on M8 and M9, with VDD
-  and VSS spread evenly over the pitch. M7 straps (0.544 um, 8.704 um pitch)
-  take it down to the M6 supply pins of the partitions and to the M5 and M6
-  mesh of the south band.
+- The top has a mesh of 2.0 um straps, the kit's largest width, at a 6.0 um
+  pitch on M8 and M9, with VDD and VSS spread evenly over the pitch. M7
+  straps (0.544 um, 8.704 um pitch) take it down to the M6 supply pins of
+  the partitions and to the M5 and M6 mesh of the south band.
 - Each partition has its own M5 and M6 mesh, with its supply pins on M6.
 
 ===========  ===============  ============================  ==================================
@@ -283,33 +285,33 @@ coordinates:
 =====================================================================  ====================  ======
 Instance                                                               Position (um)         Orient
 =====================================================================  ====================  ======
-``u_distribution.u_staging.gen_half[0].gen_sram[0].u_sram.u_macro``    (210.600, 25.152)     FN
-``u_distribution.u_staging.gen_half[1].gen_sram[0].u_sram.u_macro``    (247.320, 25.152)     N
-``u_distribution.u_staging.gen_half[0].gen_sram[1].u_sram.u_macro``    (266.220, 25.152)     FN
-``u_distribution.u_staging.gen_half[1].gen_sram[1].u_sram.u_macro``    (302.940, 25.152)     N
-``u_distribution.u_staging.gen_half[0].gen_sram[2].u_sram.u_macro``    (321.840, 25.152)     FN
-``u_distribution.u_staging.gen_half[1].gen_sram[2].u_sram.u_macro``    (358.560, 25.152)     N
-``u_distribution.u_staging.gen_half[0].gen_sram[3].u_sram.u_macro``    (377.406, 25.152)     FN
-``u_distribution.u_staging.gen_half[1].gen_sram[3].u_sram.u_macro``    (414.126, 25.152)     N
+``u_distribution.u_staging.gen_half[0].gen_sram[0].u_sram.u_macro``    (201.096, 25.152)     FN
+``u_distribution.u_staging.gen_half[1].gen_sram[0].u_sram.u_macro``    (237.816, 25.152)     N
+``u_distribution.u_staging.gen_half[0].gen_sram[1].u_sram.u_macro``    (256.716, 25.152)     FN
+``u_distribution.u_staging.gen_half[1].gen_sram[1].u_sram.u_macro``    (293.436, 25.152)     N
+``u_distribution.u_staging.gen_half[0].gen_sram[2].u_sram.u_macro``    (312.336, 25.152)     FN
+``u_distribution.u_staging.gen_half[1].gen_sram[2].u_sram.u_macro``    (349.056, 25.152)     N
+``u_distribution.u_staging.gen_half[0].gen_sram[3].u_sram.u_macro``    (367.902, 25.152)     FN
+``u_distribution.u_staging.gen_half[1].gen_sram[3].u_sram.u_macro``    (404.622, 25.152)     N
 =====================================================================  ====================  ======
 
 The bank SRAMs of each ``ope_part``, in the partition's coordinates. The
 partitions stand unrotated with their lower-left corners at y = 169.290 um and
-x = 1.152 (``u_part0``), 163.872 (``u_part1``), 326.592 (``u_part2``) and
-489.312 um (``u_part3``), so the 32 instances are ``u_partP/gen_bank[B].u_sram.u_macro``
+x = 1.152 (``u_part0``), 159.120 (``u_part1``), 317.088 (``u_part2``) and
+475.056 um (``u_part3``), so the 32 instances are ``u_partP/gen_bank[B].u_sram.u_macro``
 for P from 0 to 3 and B from 0 to 7.
 
 ======================================  ====================  ======
 Instance                                Position (um)         Orient
 ======================================  ====================  ======
-``gen_bank[0].u_sram.u_macro``          (1.080, 144.480)      FN
-``gen_bank[1].u_sram.u_macro``          (1.080, 110.736)      FN
-``gen_bank[2].u_sram.u_macro``          (65.944, 144.480)     N
-``gen_bank[3].u_sram.u_macro``          (65.944, 110.736)     N
-``gen_bank[4].u_sram.u_macro``          (76.464, 144.480)     FN
-``gen_bank[5].u_sram.u_macro``          (76.464, 110.736)     FN
-``gen_bank[6].u_sram.u_macro``          (141.328, 144.480)    N
-``gen_bank[7].u_sram.u_macro``          (141.328, 110.736)    N
+``gen_bank[0].u_sram.u_macro``          (1.080, 135.024)      FN
+``gen_bank[1].u_sram.u_macro``          (1.080, 101.280)      FN
+``gen_bank[2].u_sram.u_macro``          (63.568, 135.024)     N
+``gen_bank[3].u_sram.u_macro``          (63.568, 101.280)     N
+``gen_bank[4].u_sram.u_macro``          (74.088, 135.024)     FN
+``gen_bank[5].u_sram.u_macro``          (74.088, 101.280)     FN
+``gen_bank[6].u_sram.u_macro``          (136.576, 135.024)    N
+``gen_bank[7].u_sram.u_macro``          (136.576, 101.280)    N
 ======================================  ====================  ======
 
 The instance names are those of the routed netlists. ``make handoff`` fails

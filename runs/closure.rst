@@ -119,20 +119,60 @@ earlier, which is what the skew needs. That takes moving each late gate's
 clock input up the tree after it is built, which is not done yet, so the
 skew stays listed.
 
-Power and IR estimate on T19
-----------------------------
+Top IR drop and power grid (run T20)
+------------------------------------
 
-``make power-figures`` on the final netlists of P11 and T19 gives 308.5 mW
-of standard-cell power at full load, idle at 10.55% and one row quarter at
-33.92% (``build/power/ope_top.txt``). No SRAM enable rose in the idle window.
+The sign-off run of T17 read the top's drop at 3.99% on VDD and 4.65% on VSS,
+with the partitions' power, against the top's 2% share, while the project's
+estimate read 1.31% and 1.80%. We reran the command's own IR script on T17
+in OpenROAD with its watts, resistances and feed points (27.83 mV against
+its 27.90 mV on VDD) and read node voltages layer by layer with probe cells
+of no power.
 
-``make ir-estimate-final`` at 1.25 times full load gives the partition
-3.42 mV on VDD (0.542%) and 2.93 mV on VSS (0.465%) against its 1% share. In
-P10 the same estimate read 1.054% on VDD, all of it at one macro clock buffer
-(``clkbuf_macro_5``) at the start of a row beside bank 5. Every other cell
-read at most 1.46 mV. In P11 no such point remains. The top reads 1.354% and
-1.442% against its 2%, and the two levels together 1.897% and 1.907% against
-3%.
+* The command ties each partition instance to one node per supply pin
+  rectangle, at the rectangle's centre. The partition's 41 M6 pin stripes a
+  net each span its width, so its 159.4 mA enter at 41 points on its vertical
+  centre line (x = 76.5, 239.3, 402.0 and 564.7 um), 2.6 to 8.2 mA a point.
+  Of that current 74 to 80% rises through the two M7 straps beside the line.
+  The layout feeds the same stripes from the partition's M5 straps at 2,829
+  crossings a net, and no M7 strap carries more than 13.5% of a partition's
+  current when its power is placed where its cells are.
+* At the worst VDD point (u_part1's centre) the 27.8 mV split into 21.0 mV in
+  the M8 and M9 mesh from the feed points, 0.3 mV in V7, V8 and M7, 2.4 mV in
+  the M6-to-M7 via and 4.3 mV along 1.34 um of M6 to the centre terminal.
+* Our feed points were one 1.6 um point for each strap at a bump's centre.
+  Ten points along the 16 um that a bump covers took 5.0 mV off VDD and
+  9.1 mV off VSS.
+* With the partitions' current placed as the layout draws it and ten points
+  a strap, the top alone still read 16.4 mV (2.34%) on VDD at the north bank
+  field and 22.6 mV (3.22%) on VSS at the north corners, 64 to 67 um from the
+  nearest ground bump. Scaling the M8 and M9 sheet resistance by 0.73 read
+  1.94% and 2.68%.
 
-Not run here: the whole-die DRC of either level with the platform's deck
-(its run on the partition had not finished when this was written).
+We changed what is ours: the top's M8 and M9 straps are now 2.0 um wide, the
+kit's largest width, at a 6.0 um pitch (a third of each layer to each net
+instead of a quarter), and ``scripts/bump_sources.py`` writes ten feed points
+along each strap under a bump. The partitions' pins and the grid were not
+reshaped to suit the command's model. The command's placement of a hardened
+block's current stands in ``signoff/pending`` as a ``tool:`` row, and the
+project's estimate stands in for it.
+
+==========================================  ================  ================
+Project's estimate, activity 0.2            T19               T20
+==========================================  ================  ================
+Top, VDD / VSS                              7.41 / 7.61 mV    5.73 / 5.83 mV
+Engine, VDD / VSS                           1.619% / 1.571%   1.353% / 1.287%
+Setup SS / hold FF after the ECO stage      +10.3 / +7.4 ps   +10.7 / +8.2 ps
+Cells / hold buffers                        138,337 / 13,432  139,838 / 14,033
+clk_core skew SS / FF (derated)             119.3 / 80.8 ps   122.1 / 83.7 ps
+==========================================  ================  ================
+
+The figures at full-load power and the command's reading on T20 are in the
+sign-off record. The power figures that were first taken on T19 read the
+parasitics of T17's sign-off run against T19's netlists and are void.
+
+Not done: a DRC of either whole die. The sign-off command checks a fifth of
+the 10 um windows of a level. We started the platform's deck on the whole
+partition GDS twice, once hierarchical and once flat in 40 um tiles. Each
+had covered about a third of the deck's rules after two hours on one core,
+and we stopped both.
