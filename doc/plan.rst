@@ -314,6 +314,14 @@ Power plan
 * The top has a dense M8 and M9 mesh and M7 straps over the partitions. Each
   partition has an M5 and M6 mesh with its supply pins on M6, and straps over
   its banks.
+* The M8 and M9 straps are 2.0 um wide, the kit's largest width, at a 6.0 um
+  pitch, with VDD and VSS spread evenly, so each net has a third of both
+  layers. With 1.6 um straps at 6.4 um the mesh alone took 14 to 21 mV at the
+  worst points of the top in the sign-off command's model, more than the
+  top's share (Closure runs). M7 straps are 0.544 um at an 8.704 um pitch.
+* A 16 um bump lands on every strap of its net that passes under it, and
+  each such strap is fed along the whole 16 um. The IR models of the project
+  take ten feed points a strap.
 * Idle must stay within 15% and quarter load within 45% of full-load
   standard-cell power. The root gates stop an idle partition, the gates of the
   bank pipelines, queues and FIFO rows stop idle logic inside, and every SRAM
