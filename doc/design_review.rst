@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later by reading the plan and the
 requirements. Each row below is a failing case that held for the plan, with
 the change that answers it and the test or run that covers it. Rows D1 to D10
-come from the first round and D11 to D13 from the second.
+come from the first round, D11 to D13 from the second, and D14 to D21 from a
+review of the changed scan, power and floorplan sections at closure.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +136,70 @@ come from the first round and D11 to D13 from the second.
      - After every reset the engine discards whole packets until a CONFIG
        arrives, and the interrupted tile gives no result.
      - bench run ``reset_core`` (segments after each reset)
+   * - D14
+     - Wider M8 and M9 straps cut the mesh drop by only a quarter, so the
+       top's share holds only if each bump feeds its straps along its whole
+       16 um, and the command's IR check must still be run on the top.
+     - high
+     - Straps of 2.0 um at 6.0 um and ten feed points along each strap under
+       a bump. The command's placement of a partition's current at its pin
+       centres is listed as a ``tool:`` row, and the project's estimate stands
+       in. Not closed.
+     - sign-off ir of run T20 and ``make ir-estimate-final`` (Closure runs,
+       sign-off record)
+   * - D15
+     - If the root gates and the gates inside the partitions followed only
+       their functional enables, an idle partition's chains would not shift.
+     - high
+     - Every clock gate takes ``scan_en`` on its test enable, the root gates
+       included, with no logic added to the enable path.
+     - ``make scan-top`` (all 40 chains shift on the final netlists)
+   * - D16
+     - The top's global route ends with overflow, and the partition's
+       equation uses a south band of 140 um where the bands add up to 168 um,
+       so the top is 1.83 times as wide as high rather than 2.
+     - high
+     - The overflow is left to detailed routing, which ends with no
+       violation and no unrouted net. The band figure is not changed at
+       closure, and the aspect of 1.83 stands as "about 2:1". Not closed.
+     - ``make check-top-route`` and sign-off routing of run T20
+   * - D17
+     - The die meets its goal only in a narrow band of utilization, and a
+       slightly larger synthesis would round the width up past the goal. The
+       aim was described as leaving taps out, while the formula counts them.
+     - medium
+     - The RTL is frozen, so the synthesized area no longer moves. The plan
+       now says that the aim counts taps. The sign-off goal holds the die to
+       24,900 um2, and ``make check-part-cells`` holds utilization to 57% within
+       3 points.
+     - sign-off goals of run P11 (24,798 um2); ``make check-part-cells``
+   * - D18
+     - Stitching in final placement order could mix flops of different gated
+       branches, and the growth figure came from a run with the old stitch.
+     - medium
+     - The second stitch uses the same ordering as the first, which keeps the
+       flops behind one clock gate together in each half of a strip. Run P11
+       measured the layout with the new stitch.
+     - run P11 (57.6%, 1,741 hold buffers); ``make scan-part``
+   * - D19
+     - The two levels' shares add up only if both model the boundary alike,
+       so both drops could pass while their sum at a bank does not.
+     - medium
+     - The estimate of the top carries each partition's drop and adds it to
+       its own at the top's worst point for the engine's figure.
+     - ``make ir-estimate-final`` (engine line)
+   * - D20
+     - Leaving the long scan paths to the shift mode is sound only when
+       transitions are launched on capture.
+     - medium
+     - The capture mode holds ``scan_en`` at 0 by case analysis, so scan
+       inputs are not timed there, and the crossing entry names the scan
+       inputs into the partitions' chains.
+     - sign-off slack and crossings in the capture mode
+   * - D21
+     - The quarter-load bar depends on the top's own share of full-load power,
+       and idle includes the clock trees up to the root gates.
+     - low
+     - Power is reported for the top and the partitions apart, from the bench
+       runs on the final netlists.
+     - ``make power-figures``

@@ -489,7 +489,7 @@ The routed partition of run P10 took 1.054 (1.18 times *A* in all, against the
 1.29 allowed), and routed at 52.8%. The frozen RTL gives *A* = 9,755 um2, so
 the core is 143.86 x 167.67 um (24,120 um2) and the die 146.02 x 169.83 um
 (24,798 um2). The locked die goal of 24,900 um2 holds at the routed area only
-from about 57.3% up, so the aim lies at 57.7% without taps. The routed
+from about 57.3% up, so the aim lies at 57.7%, taps included. The routed
 partition of run P11 is at 57.6% (Closure runs).
 
 The eight banks stand in two rows of four along the north edge. Columns 0 and
