@@ -10,6 +10,41 @@ partition copies. SRAM macros are not standard cells and are left out of
 the figures, as are the four partition instances at the top, whose cells
 are counted in the partition figures.
 
+Final figures (runs P11 and T20)
+--------------------------------
+
+``make power-figures`` on the final netlists of the routed partition (run
+P11) and the top after its ECO stage (run T20), with the typical-corner SPEF
+of each level's whole sign-off run, at TT (0.7 V, 25 C). Both clocks run at
+their periods, 714 ps for ``clk_core`` and 1,000 ps for ``clk_fab``. The
+activity is that of the bench runs ``full_load``, ``idle`` and ``quarter`` on
+those netlists, which all passed::
+
+    full_load: window 201.705 to 915.705 ns, passed
+    idle: window 890.66 to 2890.66 ns, passed
+    quarter: window 202.419 to 916.419 ns, passed
+    level       full_load mW   idle mW  quarter mW   idle %  quarter %
+    ope_top           58.107    32.149      41.661    55.33      71.70
+    ope_part         256.156     0.692      64.681     0.27      25.25
+    engine           314.262    32.840     106.343    10.45      33.84
+    SRAM enables in the idle window: 40 SRAM instances, 80 enables over 2000000.0 ps, 0 ever high
+    power figures: PASS
+
+Every pin of both levels had activity from the SAIF files (100.00%). Idle is
+10.45% and one row quarter 33.84% of the engine's full-load standard-cell
+power, against 15% and 45%. ``ope_part`` is the four copies together. No
+SRAM enable rose in the idle window, so the idle SRAM power is zero.
+
+The SRAMs are not standard cells. At full load, as the specification
+assumes them, the 32 bank SRAMs draw 3.5 mW each (112 mW) and the eight
+staging SRAMs 5 mW each (40 mW), 152 mW in all, beside the 314.3 mW of
+standard cells.
+
+``full_load`` is the bench's own run with every multiplier and bank busy on
+conflict-free coordinates, and it passes in Verilator, on both netlists and
+in the gate-level power bench. The figures rest on the SRAMs' typical-only
+models only through the pins that the cells drive.
+
 Method
 ------
 

@@ -376,3 +376,14 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 133,794 um2, 64%
      - Closure runs
+   * - T20
+     - 6f58740
+     - ope_top
+     - routed, ECO
+     - +10.7
+     - 0
+     - +20.4
+     - 2,896
+     - 0
+     - 134,055 um2, 64%
+     - Closure runs; sign-off record
