@@ -145,8 +145,9 @@ review of the changed scan, power and floorplan sections at closure.
        a bump. The command's placement of a partition's current at its pin
        centres is listed as a ``tool:`` row, and the project's estimate stands
        in. Not closed.
-     - sign-off ir of run T20 and ``make ir-estimate-final`` (Closure runs,
-       sign-off record)
+     - ``make ir-estimate-final`` on runs P11 and T20 (top 1.054% and
+       1.118%); the command's ir check of run T20 had not reported when this
+       was written
    * - D15
      - If the root gates and the gates inside the partitions followed only
        their functional enables, an idle partition's chains would not shift.

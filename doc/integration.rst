@@ -236,8 +236,9 @@ Level        Share            Sign-off IR check             Project estimate, 1.
 ===========  ===============  ============================  ==================================
 ope_part     1% (6.3 mV)      0.26% (1.84 mV) at the        0.542% VDD, 0.457% VSS
                               sign-off workload (run P11)   (3.41 and 2.88 mV)
-ope_top      2% (12.6 mV)     TOP_IR_CELL                   1.054% VDD, 1.118% VSS
-                                                            (6.64 and 7.05 mV)
+ope_top      2% (12.6 mV)     3.99% VDD, 4.65% VSS on the   1.054% VDD, 1.118% VSS
+                              earlier grid (run T17); not   (6.64 and 7.05 mV)
+                              yet read on run T20
 engine       3% (18.9 mV)     not judged by the command     1.596% VDD, 1.576% VSS
 ===========  ===============  ============================  ==================================
 
@@ -364,7 +365,9 @@ What is open
 ------------
 
 - Sign-off. The partition is signed off (SIGNOFF PASS, run P11). The top's
-  verdict is TOP_VERDICT_SHORT.
+  whole run on the closure layout (run T20) had not finished at this
+  writing. Every check that it had finished passed, except the deck check,
+  which failed only on a pending row that the empty SRAM cells made stale.
 - IR drop. The sign-off command's IR check places each partition's current
   on the partition's centre line, which the layout does not, and it stays
   open in ``signoff/pending`` as a ``tool:`` row. The project's estimate
