@@ -471,6 +471,84 @@ equiv-top: $(TOP_EQUIV_NETLIST) $(TOP)/equiv-synth/synth.v
 	$(call equiv_env,$(TOP),ope_top,$<,$(TOP_RTL),$(TOP_INC),$(TOP_MACRO),ope_part,$(TOP_CLOCKS)) \
 	  $(call check_equivalence,$(TOP)/equiv)
 
+# PROOFS OF EQUAL MUTANTS
+# A mutant that survives the bench can be proved equal to the RTL: the netlist
+# of the unchanged RTL is checked against a reference written from a copy of
+# rtl/ with the mutant's patch applied. The partition's proofs take the
+# netlist that equiv-part proves. The adder is proved as a module, on a
+# netlist of its own that is first proved against the unchanged adder.
+MUTANTS := $(BUILD)/mutant-proofs
+MUTANT_PATCHES := tests/mutants
+ADDER := $(MUTANTS)/ope_part_adder
+ADDER_RTL := rtl/ope_part_adder.sv
+ADDER_SDC := tests/mutants/ope_part_adder.sdc
+
+ADDER_CHECKS := equiv-adder mutant-adder-carry9 test-mutant-proofs test-mutant-carry8
+.PHONY: mutant-proofs mutant-bank0-gate $(ADDER_CHECKS)
+
+$(ADDER)/synth.v: $(ADDER_RTL) $(ADDER_SDC) tools/synth.tcl
+	mkdir -p $(ADDER)
+	$(call synth_env,$(ADDER),ope_part_adder,$(ADDER_RTL),,$(ADDER_SDC),$(PART_MACRO),,,) \
+	  SYNTH_STAGES=$(ADDER)/equiv-synth/stages $(call run_synthesis,$(ADDER))
+
+$(MUTANTS)/ope_part/equiv-synth/synth.v: $(PART)/synth.v
+	mkdir -p $(@D)
+	$(call synth_env,$(@D),ope_part,$(PART_RTL),$(PART_INC),$(PART_SDC),$(PART_MACRO),,$(PART_KEEP),$(PART_RESETS)) \
+	  SYNTH_STAGES=$(@D)/stages $(call run_synthesis,$(@D))
+	cmp $@ $<
+
+# $(1) patch, $(2) build folder of the hints, $(3) top, $(4) netlist, $(5) RTL,
+# $(6) clocks
+define check_mutant
+	rm -rf $(MUTANTS)/$(1)
+	mkdir -p $(MUTANTS)/$(1)
+	cp -r rtl $(MUTANTS)/$(1)/rtl
+	patch -s -d $(MUTANTS)/$(1) -p1 < $(MUTANT_PATCHES)/$(1).patch
+	$(call equiv_env,$(2),$(3),$(4),$(patsubst rtl/%,$(MUTANTS)/$(1)/rtl/%,$(5)),$(PART_INC),$(PART_MACRO),,$(6)) \
+	  $(call check_equivalence,$(MUTANTS)/$(1)/equiv)
+endef
+
+# The adder has no scan ports.
+$(ADDER_CHECKS): EQUIV_HELD :=
+$(ADDER_CHECKS): EQUIV_REMOVED_OUTPUTS :=
+
+equiv-adder: $(ADDER)/synth.v
+	$(call equiv_env,$(ADDER),ope_part_adder,$<,$(ADDER_RTL),$(PART_INC),$(PART_MACRO),,clk) \
+	  $(call check_equivalence,$(ADDER)/equiv)
+
+mutant-adder-carry9: equiv-adder
+	$(call check_mutant,adder_exponent_carry9,$(ADDER),ope_part_adder,$(ADDER)/synth.v,$(ADDER_RTL),clk)
+
+mutant-bank0-gate: $(PART_EQUIV_NETLIST) $(MUTANTS)/ope_part/equiv-synth/synth.v
+	$(call check_mutant,bank0_gate_test_enable,$(MUTANTS)/ope_part,ope_part,$<,$(PART_RTL),$(PART_CLOCKS))
+
+# Both proofs run even when the first one fails.
+mutant-proofs:
+	status=0; \
+	$(MAKE) mutant-adder-carry9 || status=1; \
+	$(MAKE) mutant-bank0-gate || status=1; \
+	exit $$status
+
+# SELF-TESTS OF THE PROOFS
+# Each patch changes the sum, so the check must report a difference (exit 1)
+# where the unchanged adder passed. No answer (exit 2) fails the self-test.
+# $(1) patch
+define refute_adder_mutant
+	$(call check_mutant,$(1),$(ADDER),ope_part_adder,$(ADDER)/synth.v,$(ADDER_RTL),clk); \
+	  status=$$?; test $$status -eq 1 || { echo "FAIL  mutant self-test $(1): exit $$status"; exit 1; }
+	@echo "PASS  mutant self-test $(1): a difference is reported"
+endef
+
+# exponent[0] stuck at 0 clears the low exponent bit of most sums.
+test-mutant-proofs: equiv-adder
+	$(call refute_adder_mutant,adder_exponent0)
+
+# exponent_carry[8] stuck at 0 turns an overflow after a rounding carry at
+# exponent 254 into a finite sum. The check ends this one with no answer
+# (exit 2), so the target fails and stays listed as a miss in the run notes.
+test-mutant-carry8: equiv-adder
+	$(call refute_adder_mutant,adder_exponent_carry8)
+
 # SCAN SHIFT AND UNKNOWN VALUES
 # The scan shift runs on the final netlists of both levels. The top's run
 # builds the top netlist with four copies of the partition netlist, which takes
