@@ -68,6 +68,9 @@ for name in black_boxes:
 # WRITE
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# No dates in the header, so that a rebuilt GDS is byte-identical and a
+# block's sign-off run, which is bound to its GDS by content, still matches.
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 print(f"def_to_gds: wrote {out} with {len(replaced)} cell layouts; empty black boxes: {' '.join(black_boxes) or 'none'}")
