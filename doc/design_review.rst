@@ -146,8 +146,9 @@ review of the changed scan, power and floorplan sections at closure.
        centres is listed as a ``tool:`` row, and the project's estimate stands
        in. Not closed.
      - ``make ir-estimate-final`` on runs P11 and T20 (top 1.054% and
-       1.118%); the command's ir check of run T20 had not reported when this
-       was written
+       1.118%); the command's ir check of run T20 (3.38% and 3.24%, open on
+       its ``tool:`` row); the probe of T20 with the current as drawn (1.72%
+       and 1.58%, Closure runs)
    * - D15
      - If the root gates and the gates inside the partitions followed only
        their functional enables, an idle partition's chains would not shift.

@@ -236,9 +236,9 @@ Level        Share            Sign-off IR check             Project estimate, 1.
 ===========  ===============  ============================  ==================================
 ope_part     1% (6.3 mV)      0.26% (1.84 mV) at the        0.542% VDD, 0.457% VSS
                               sign-off workload (run P11)   (3.41 and 2.88 mV)
-ope_top      2% (12.6 mV)     3.99% VDD, 4.65% VSS on the   1.054% VDD, 1.118% VSS
-                              earlier grid (run T17); not   (6.64 and 7.05 mV)
-                              yet read on run T20
+ope_top      2% (12.6 mV)     3.38% VDD, 3.24% VSS with     1.054% VDD, 1.118% VSS
+                              each partition's current at   (6.64 and 7.05 mV)
+                              its pin centres (run T20)
 engine       3% (18.9 mV)     not judged by the command     1.596% VDD, 1.576% VSS
 ===========  ===============  ============================  ==================================
 
@@ -249,6 +249,17 @@ top's grid at the centres of the partition's pin stripes, a line down the
 middle of each partition, while the layout feeds those pins over the
 partition's area. Its reading at the top is therefore not taken as the
 top's drop, and the estimate stands in for it.
+
+A probe of run T20 outside the flow placed each partition's current where
+its own layout draws it, with the command's layer resistances and feed
+points, and read the top at 1.72% on VDD and 1.58% on VSS of 0.7 V at
+1.25 times full load. The same inputs with the current at the pin centres
+read 3.54% and 3.41%. Against 0.63 V with the same power the probe's VDD
+figure would be about 2.1%, over the top's share, with both levels together
+at about 2.7%. Its worst points lie at the outer bank columns of the
+partitions, where the first M7 strap of a net stands 5 to 7.6 um inside the
+partition's edge. Integration should keep the bump map above and expect
+little margin at the top.
 
 Standard-cell power at TT, from the gate-level runs ``full_load``, ``idle``
 and ``quarter`` of the bench on both final netlists with the sign-off runs'
@@ -364,16 +375,17 @@ from the committed file, or an SRAM cell that is not an empty black box.
 What is open
 ------------
 
-- Sign-off. The partition is signed off (SIGNOFF PASS, run P11). The top's
-  whole run on the closure layout (run T20) had not finished at this
-  writing. Every check that it had finished passed, except the deck check,
-  which failed only on a pending row that the empty SRAM cells made stale.
+- Sign-off. The partition is signed off (SIGNOFF PASS, run P11, and its
+  release run). The top is not signed off: its whole run on the closure
+  layout (run T20) had passed 25 checks at this writing, with the IR check
+  open on its listed row and the routing, level and goal checks still
+  running.
 - IR drop. The sign-off command's IR check places each partition's current
   on the partition's centre line, which the layout does not, and it stays
-  open in ``signoff/pending`` as a ``tool:`` row. The project's estimate
-  reads the top at 1.054% and 1.118% and the engine at 1.60% and 1.58%. A
-  probe of the earlier grid with the partitions' current placed as drawn read
-  the top higher than the estimate, so the top's margin is not settled.
+  open in ``signoff/pending`` as a ``tool:`` row (3.38% and 3.24% on run
+  T20). The project's estimate reads the top at 1.054% and 1.118% and the
+  engine at 1.60% and 1.58%. The probe with the current as drawn reads the
+  top at 1.72% and 1.58% of 0.7 V, which leaves little margin.
 - Clock skew. ``clk_core`` skew at the top after the ECO stage is 122.1 ps at
   SS and 83.7 ps at FF with derates, over the 71.4 ps that the project's clock
   check allows. Setup and hold are met in every mode, also flat.

@@ -167,6 +167,35 @@ Cells / hold buffers                        138,337 / 13,432  139,838 / 14,033
 clk_core skew SS / FF (derated)             119.3 / 80.8 ps   122.1 / 83.7 ps
 ==========================================  ================  ================
 
+We repeated the probe on T20 at the specification's load: the full-load power
+of the cells of both final netlists at TT, 3.5 mW a bank SRAM and 5 mW a
+staging SRAM, all times 1.25 (583.6 mW, 833.7 mA a rail at 0.7 V). Each
+partition's current was binned by P11's own placement to its 2,613 M5-to-M6
+crossings a net, with the committed feed points and the command's layer
+resistances. The probe's scripts are scratch work outside the repository and
+are no check of the project.
+
+====================================================  ==================  ==================
+Probe on T20, top alone, 1.25 times full load          VDD                 VSS
+====================================================  ==================  ==================
+Current as the partition draws it (layout tool)       12.06 mV (1.72%)    11.06 mV (1.58%)
+Same network in OpenROAD                              12.26 mV (1.75%)    11.11 mV (1.59%)
+Current at the pin centres, the command's model       24.75 mV (3.54%)    23.88 mV (3.41%)
+Checkerboard flipped (ground bumps at the corners)    13.83 mV (1.98%)    11.90 mV (1.70%)
+Bump array 12 um further north                        12.56 mV (1.79%)    11.07 mV (1.58%)
+====================================================  ==================  ==================
+
+With the current where the layout draws it, the top meets its 2% share of
+0.7 V on both rails. The worst points are now at the partitions' outer bank
+columns: the first top M7 strap of a net over a partition lies 5 to 7.6 um
+inside its edge, and the M6 run from there costs 2 to 5.4 mV. Taken against
+the slow corner's 0.63 V with the same power, the VDD figure would be about
+2.1%, so the margin is thin. No other bump map that we drew lowered the worst
+point, and the committed map stays. An M7 strap of each net just inside each
+partition edge would address the local part and was not tried. The probe
+left out the partition's own M5 mesh and took one partition's power map for
+all four.
+
 The figures at full-load power and the command's reading on T20 are in the
 sign-off record. The power figures that were first taken on T19 read the
 parasitics of T17's sign-off run against T19's netlists and are void.

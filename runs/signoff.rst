@@ -43,47 +43,76 @@ black boxes with their LEF pins::
             note: survivor 21, 24 (all): skid-queue request terms
             note: survivor 29 (all): slot_request without reset
 
-A release run, ``signoff run signoff/ope_part.toml --release -j 3``, was
-started at 02:32, after a first start had been killed by the kernel for lack
-of memory. It had not finished when this record was written. Every check
-that had reported passed: lock, size, structure, grid, design, placement, equiv, lvs, macros, crossings, routing, rtl, parasitics, electrical, slack, corners, coverage, bench, power, ir, gatesim, drc, mutants.
-The timing audits and the goals had not reported.
+The release run, ``signoff run signoff/ope_part.toml --release -j 3``, on the
+same layout and the bench of 3ecd6bc, took 73 minutes. Its verdict was::
+
+    SIGNOFF PASS ope_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed, the record check among them (18 items). The timing
+audits and the goal read::
+
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  sdc          29 of 29 items passed
+    PASS  goals        1 of 1 items passed
 
 Closure pass: top (run T20)
 ---------------------------
 
-Whole run ``signoff run signoff/ope_top.toml --record -j 10`` at commit
-6f58740, on the layout of run T20 (the smaller partition of P11, M8 and M9
-straps of 2.0 um and ten bump feed points a strap), started at 00:37. An
-earlier start on run T19 was killed by the kernel for lack of memory after
-five minutes, while another job held 26 GB, and T20 replaced T19 before the
-run was started again.
+Whole run ``signoff run signoff/ope_top.toml --record -j 8`` on the layout
+of run T20 (commit 6f58740: the smaller partition of P11, M8 and M9 straps
+of 2.0 um and ten bump feed points a strap), started at 05:50. It had not
+finished when this record was written (09:00, 3 hours 10 minutes in): the
+routing check was in progress, and the level, goal and record checks follow
+it. Every other check had reported, 25 passing and the IR check open on its
+pending row.
 
-The run had not finished when this record was written (at 03:44, 3 hours 7 minutes in). The
-checks that had reported::
+Two earlier starts did not count. The first, at 00:37, was stopped at the
+end of a working session after three hours. The second, at 04:10, gave the
+partitions no power in its power and IR checks (the top's own 81.7 mW only,
+0.47% on VDD). The partition's GDS had been written again after run P11 with
+a new date in its header, so the partition's sign-off run no longer matched
+its GDS by content and the top took the partition as a bare Liberty view.
+We stopped that run, put the partition's release run (same layout, the
+rewritten GDS) in the partition's sign-off folder, and started again; the
+GDS is now written without dates (ddb2d99). In the run that counts, the
+power check notes that each ope_part counts with the 110.8 mW of its own run.
+
+The checks that had reported::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 81 s
-    PASS  structure    6 of 6 items passed, 106 s
-    PASS  design       14 of 14 items passed, 109 s
-    PASS  bench        16 of 16 items passed, 149 s
-    PASS  equiv        6 of 6 items passed, 273 s
-    PASS  coverage     3 of 3 items passed, 276 s
-    PASS  rtl          6 of 6 items passed, 342 s
-    PASS  gatesim      24 of 24 items passed, 589 s
-    PASS  mutants      2 of 2 items passed, 690 s
-    PASS  grid         7 of 7 items passed, 2232 s
-    PASS  crossings    11 of 11 items passed, 5422 s
-    PASS  electrical   19 of 19 items passed, 5948 s
-    PASS  parasitics   3 of 3 items passed, 5950 s
-    PASS  slack        57 of 57 items passed, 5972 s
-    PASS  corners      14 of 14 items passed, 5974 s
-    PASS  placement    4 of 4 items passed, 5976 s
-    PASS  lvs          7 of 7 items passed, 6233 s
-    FAIL  drc          3 of 4 items passed, 6830 s
-            fail pending/*: nothing fails under the pending row ope_top:drc: remove the row
-    PASS  macros       11 of 11 items passed, 9443 s
-    PASS  power        4 of 4 items passed, 9837 s
+    PASS  size         2 of 2 items passed, 90 s
+    PASS  structure    6 of 6 items passed, 107 s
+    PASS  design       14 of 14 items passed, 113 s
+    PASS  bench        16 of 16 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  coverage     3 of 3 items passed, 310 s
+    PASS  rtl          6 of 6 items passed, 408 s
+    PASS  gatesim      24 of 24 items passed, 763 s
+    PASS  mutants      2 of 2 items passed, 912 s
+    PASS  crossings    11 of 11 items passed, 2704 s
+    PASS  drc          3 of 3 items passed, 3028 s
+    PASS  placement    4 of 4 items passed, 3488 s
+    PASS  lvs          7 of 7 items passed, 4559 s
+    PASS  power        4 of 4 items passed, 4850 s
+    PASS  grid         7 of 7 items passed, 5369 s
+    PASS  electrical   19 of 19 items passed, 6091 s
+    PASS  parasitics   3 of 3 items passed, 6094 s
+    PASS  slack        57 of 57 items passed, 6101 s
+    PASS  corners      14 of 14 items passed, 6101 s
+    OPEN  ir           0 of 2 items passed, 6468 s
+    PASS  exceptions   3 of 3 items passed, 10192 s
+    PASS  constrained  26 of 26 items passed, 10193 s
+    PASS  clocks       18 of 18 items passed, 10194 s
+    PASS  sdc          33 of 33 items passed, 10195 s
+    PASS  macros       11 of 11 items passed, 10512 s
+
+The IR check is open on its ``tool:`` row. It reads 23.6 mV (3.38%) on VDD
+and 22.7 mV (3.24%) on VSS, each at the centre terminal of u_part2
+(390.096, 252.963 to 253.347 um), where the command ties the partition's
+current. A probe of T20 with each partition's current placed where its
+layout draws it read 1.72% and 1.58% (``runs/closure.rst``).
 
 Timing from the run's reports, worst over its endpoints:
 
@@ -100,11 +129,14 @@ shift    FF      +423.1 ps    +8.2 ps
 
 The deck check found no marker outside the rules that stock blocks break,
 on 441 of the die's 2,205 windows, with the staging SRAMs taken as black
-boxes with their LEF pins. It failed only on the pending row of the 436
-M4 spacing markers of run T17, which the empty SRAM cells had answered; the
-row was removed from ``signoff/pending`` just after the run had read it. The
-same holds for the level row, which the partition's PASS answers. The
-mutant check caught 26 of 30 (survivors 3, 11, 20 and 28).
+boxes with their LEF pins. The mutant check caught 26 of 30 (survivors 3,
+11, 20 and 28; 3 and 28 are proved equal to the RTL, ``runs/mutants.rst``).
+
+Ten more draws of the partition's deck check, ``signoff run
+signoff/ope_part.toml --only drc --seed N`` for N = 1 to 10, each passed on
+51 windows with no marker outside the stock rules. Together with the release
+run's draw they covered 190 of the partition's 255 windows, counted by the
+place of each window's clipped layout. The other 65 were not checked.
 
 Own checks on P11 and T20:
 
