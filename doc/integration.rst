@@ -377,9 +377,8 @@ What is open
 
 - Sign-off. The partition is signed off (SIGNOFF PASS, run P11, and its
   release run). The top is not signed off: its whole run on the closure
-  layout (run T20) had passed 25 checks at this writing, with the IR check
-  open on its listed row and the routing, level and goal checks still
-  running.
+  layout (run T20) gave SIGNOFF OPEN, 28 checks passed, with only the IR
+  check open on its listed row.
 - IR drop. The sign-off command's IR check places each partition's current
   on the partition's centre line, which the layout does not, and it stays
   open in ``signoff/pending`` as a ``tool:`` row (3.38% and 3.24% on run

@@ -62,11 +62,13 @@ Closure pass: top (run T20)
 
 Whole run ``signoff run signoff/ope_top.toml --record -j 8`` on the layout
 of run T20 (commit 6f58740: the smaller partition of P11, M8 and M9 straps
-of 2.0 um and ten bump feed points a strap), started at 05:50. It had not
-finished when this record was written (09:00, 3 hours 10 minutes in): the
-routing check was in progress, and the level, goal and record checks follow
-it. Every other check had reported, 25 passing and the IR check open on its
-pending row.
+of 2.0 um and ten bump feed points a strap), started at 05:50 and took 3 hours
+15 minutes. Its verdict was::
+
+    SIGNOFF OPEN ope_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The only open item is the IR check, on its ``tool:`` row. The level check
+passed on the partition's release run.
 
 Two earlier starts did not count. The first, at 00:37, was stopped at the
 end of a working session after three hours. The second, at 04:10, gave the
@@ -79,7 +81,7 @@ rewritten GDS) in the partition's sign-off folder, and started again; the
 GDS is now written without dates (ddb2d99). In the run that counts, the
 power check notes that each ope_part counts with the 110.8 mW of its own run.
 
-The checks that had reported::
+The checks::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 90 s
@@ -107,6 +109,9 @@ The checks that had reported::
     PASS  clocks       18 of 18 items passed, 10194 s
     PASS  sdc          33 of 33 items passed, 10195 s
     PASS  macros       11 of 11 items passed, 10512 s
+    PASS  routing      6 of 6 items passed, 11726 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
 
 The IR check is open on its ``tool:`` row. It reads 23.6 mV (3.38%) on VDD
 and 22.7 mV (3.24%) on VSS, each at the centre terminal of u_part2
@@ -137,6 +142,9 @@ signoff/ope_part.toml --only drc --seed N`` for N = 1 to 10, each passed on
 51 windows with no marker outside the stock rules. Together with the release
 run's draw they covered 190 of the partition's 255 windows, counted by the
 place of each window's clipped layout. The other 65 were not checked.
+One more draw of the top's deck check (``--seed 1``) passed on 441 windows
+as well, about 600 of the top's 2,205 windows together with the whole run's
+draw. A second draw was stopped unfinished for lack of time.
 
 Own checks on P11 and T20:
 
