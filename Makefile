@@ -388,16 +388,33 @@ flat-timing:
 # The partition is signed off first, because the top's check of its levels
 # reads the partition's run. Both runs record their main figures in
 # runs/signoff.csv, which the record check of the next run compares with.
-# Every own check runs even when one fails.
-.PHONY: signoff signoff-part signoff-top own-checks
-OWN_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
-  scan-part scan-top xcheck-part xcheck-top power-figures ir-estimate-final \
-  flat-timing
+# SIGNOFF_FLAGS=--release gives the release run, which compares with that file
+# and allows no open item. The own checks that read only the layouts run
+# beside the two sign-off runs; those that read the runs' netlists and
+# parasitics (power figures, the IR estimate at full load, flat timing)
+# follow them. Every own check runs even when one fails.
+.PHONY: signoff signoff-part signoff-top signoff-runs own-checks layout-checks run-checks
+SIGNOFF_FLAGS ?= --record
+LAYOUT_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
+  scan-part scan-top xcheck-part xcheck-top power-simulation
+RUN_CHECKS := power-figures ir-estimate-final flat-timing
+OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
 
 signoff-part: $(PART)/final.gds
-	$(SIGNOFF) run signoff/ope_part.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
+	$(SIGNOFF) run signoff/ope_part.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
 signoff-top: $(TOP)/final.gds bump-sources
-	$(SIGNOFF) run signoff/ope_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
+	$(SIGNOFF) run signoff/ope_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
+
+signoff-runs:
+	status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	exit $$status
+
+layout-checks:
+	$(MAKE) -k $(LAYOUT_CHECKS)
+run-checks:
+	$(MAKE) -k $(RUN_CHECKS)
 
 # SUPPLY FEED POINTS OF THE TOP
 # The sign-off command's IR check feeds the top at its bumps, on the same grid
@@ -419,9 +436,8 @@ signoff:
 	$(MAKE) part-gds
 	$(MAKE) top-gds
 	status=0; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k -j 2 signoff-runs layout-checks || status=1; \
+	$(MAKE) run-checks || status=1; \
 	exit $$status
 
 include flow/handoff.mk
