@@ -17,7 +17,7 @@ estimates.
 Abutment and pin order
 ----------------------
 
-The router fixes our pinout. Every top-level port sits on the south edge,
+The router fixes the engine's pinout. Every top-level port sits on the south edge,
 input and output byte lanes alternate from bit 0 at the west end, and the
 handshakes are centered, with the clocks, resets and test ports grouped beside
 them. ``scripts/pin_order.py`` writes this rule into
@@ -45,7 +45,7 @@ Lane k is ``in_data[8k+7:8k]`` followed by ``out_data[8k+7:8k]``, each bit
 middle lies 0.54 um, about one pitch, east of the die's middle (311.256 um),
 because the group holds 44 pins west of them and 42 east.
 
-The router's pins must face ours at the same x. Two targets hold the layout
+The router's pins must face the engine's at the same x. Two targets hold the layout
 to the file:
 
 - ``make check-top-pins`` checks the file against its generator and the rule,
@@ -136,8 +136,8 @@ balanced at the registers.
      - no hold check
      - held at 1 in shift and capture
 
-The router therefore has 400 ps from its launching register to our input pin
-and 400 ps from our output pin to its capturing register. The constraints
+The router therefore has 400 ps from its launching register to the engine's input pin
+and 400 ps from the engine's output pin to its capturing register. The constraints
 load the outputs with 5 fF and drive the inputs with ``BUFx2_ASAP7_75t_R``.
 
 Resets
@@ -219,7 +219,7 @@ Power connection
 
 The grid is fed from bumps on a 50 um pitch on M9, and the static drop of each
 rail must stay within 3% of 0.63 V (18.9 mV) at 1.25 times full-load power,
-with 3.5 mW for each bank SRAM and 5 mW for each staging SRAM. We share it
+with 3.5 mW for each bank SRAM and 5 mW for each staging SRAM. The plan shares it
 between the levels because their drops add.
 
 - Bumps are 16 um square in a checkerboard of 13 columns and 7 rows. Bump

@@ -308,7 +308,7 @@ Power plan
 
 * The grid is fed from bumps on a 50 um pitch on M9. The static drop per rail
   must stay within 3% of 0.63 V (18.9 mV) at 1.25 times full-load power, with
-  3.5 mW a bank SRAM and 5 mW a staging SRAM. We share it as 2% (12.6 mV) for
+  3.5 mW a bank SRAM and 5 mW a staging SRAM. The plan shares it as 2% (12.6 mV) for
   the top and 1% (6.3 mV) for the partition, and the sign-off limits of both
   levels carry those shares.
 * The top has a dense M8 and M9 mesh and M7 straps over the partitions. Each
@@ -346,8 +346,8 @@ Timing budget
 -------------
 
 At 714 ps, less 21.5 ps of setup uncertainty, 5% OCV, flop clock-to-output
-(about 97 ps for an RVT scan flop) and setup, about 540 ps remain for logic. We
-budget 30 ps a gate level in LVT at SS, so a stage holds about 18 levels. The
+(about 97 ps for an RVT scan flop) and setup, about 540 ps remain for logic. The
+plan budgets 30 ps a gate level in LVT at SS, so a stage holds about 18 levels. The
 loops that must close in one cycle are grant, accept and window update. The
 adder has four stages and the prefix sums two. The bank SRAM's read data
 (218 ps typical, 10% derated as a typical-only view) is registered before use.
@@ -455,7 +455,7 @@ two buses a requester, step-switch guard             72.2   68.3   65.9
 four bank-group buses a requester, step guard        76.6   72.7   70.9
 ===================================================  =====  =====  =====
 
-The plan asks for at least 68% before the arbitration is built, so we use four
+The plan asks for at least 68% before the arbitration is built, so the design uses four
 bank-group buses. The tile turnover takes about 12% of the window at L = 4,
 because the output stream needs 1,434 core cycles for one tile's sums whatever
 the order of the result packet.

@@ -15,7 +15,7 @@ repair and hold, while the routed partition of run P10 took 1.18 times
 8% too large, and the partition routed at 52.8% against the specification's
 57%.
 
-We now size the outline from those measured factors. The aim in
+The outline is now sized from those measured factors. The aim in
 ``flow/ope_part/outline.tcl`` is 57.7% without taps, because the die goal of
 24,900 um2 in the locked limits holds at the routed area only from about
 57.3% up. The bank columns, the mirrored pairs and their pipeline channels
@@ -59,11 +59,11 @@ Run T18 also stitched the top's chains after the timing-driven placement.
 Its global route read -256.2 ps at SS (TNS -163 ns), and repair left
 -197.1 ps, on paths from the partitions' result ports to the drain's link
 registers (``u_part3/res_data[194]`` to ``g_link[3].data_stage1_q``, seven
-slew buffers of 47 to 161 ps each). We stopped it there. Run T19, with the
+slew buffers of 47 to 161 ps each). The run was stopped there. Run T19, with the
 top's chains stitched once after the first placement as before, read
 -80.1 ps at global route and -14.7 ps after repair, so the top keeps its
-chains from the first placement (``scan_restitch`` is 0 in its settings). We
-have not found why the later stitch costs the top so much.
+chains from the first placement (``scan_restitch`` is 0 in its settings). Why
+the later stitch costs the top so much was not found.
 
 =======================  ====================  ====================
 Figure                   T17 (7528c7c)         T19 (2b87c1a)
@@ -124,9 +124,9 @@ Top IR drop and power grid (run T20)
 
 The sign-off run of T17 read the top's drop at 3.99% on VDD and 4.65% on VSS,
 with the partitions' power, against the top's 2% share, while the project's
-estimate read 1.31% and 1.80%. We reran the command's own IR script on T17
+estimate read 1.31% and 1.80%. The command's own IR script was run again on T17
 in OpenROAD with its watts, resistances and feed points (27.83 mV against
-its 27.90 mV on VDD) and read node voltages layer by layer with probe cells
+its 27.90 mV on VDD), and node voltages were read layer by layer with probe cells
 of no power.
 
 * The command ties each partition instance to one node per supply pin
@@ -140,7 +140,7 @@ of no power.
 * At the worst VDD point (u_part1's centre) the 27.8 mV split into 21.0 mV in
   the M8 and M9 mesh from the feed points, 0.3 mV in V7, V8 and M7, 2.4 mV in
   the M6-to-M7 via and 4.3 mV along 1.34 um of M6 to the centre terminal.
-* Our feed points were one 1.6 um point for each strap at a bump's centre.
+* The project's feed points were one 1.6 um point for each strap at a bump's centre.
   Ten points along the 16 um that a bump covers took 5.0 mV off VDD and
   9.1 mV off VSS.
 * With the partitions' current placed as the layout draws it and ten points
@@ -149,7 +149,7 @@ of no power.
   nearest ground bump. Scaling the M8 and M9 sheet resistance by 0.73 read
   1.94% and 2.68%.
 
-We changed what is ours: the top's M8 and M9 straps are now 2.0 um wide, the
+What is the project's was changed: the top's M8 and M9 straps are now 2.0 um wide, the
 kit's largest width, at a 6.0 um pitch (a third of each layer to each net
 instead of a quarter), and ``scripts/bump_sources.py`` writes ten feed points
 along each strap under a bump. The partitions' pins and the grid were not
@@ -167,7 +167,7 @@ Cells / hold buffers                        138,337 / 13,432  139,838 / 14,033
 clk_core skew SS / FF (derated)             119.3 / 80.8 ps   122.1 / 83.7 ps
 ==========================================  ================  ================
 
-We repeated the probe on T20 at the specification's load: the full-load power
+The probe was repeated on T20 at the specification's load: the full-load power
 of the cells of both final netlists at TT, 3.5 mW a bank SRAM and 5 mW a
 staging SRAM, all times 1.25 (583.6 mW, 833.7 mA a rail at 0.7 V). Each
 partition's current was binned by P11's own placement to its 2,613 M5-to-M6
@@ -190,7 +190,7 @@ With the current where the layout draws it, the top meets its 2% share of
 columns: the first top M7 strap of a net over a partition lies 5 to 7.6 um
 inside its edge, and the M6 run from there costs 2 to 5.4 mV. Taken against
 the slow corner's 0.63 V with the same power, the VDD figure would be about
-2.1%, so the margin is thin. No other bump map that we drew lowered the worst
+2.1%, so the margin is thin. No other bump map that was drawn lowered the worst
 point, and the committed map stays. An M7 strap of each net just inside each
 partition edge would address the local part and was not tried. The probe
 left out the partition's own M5 mesh and took one partition's power map for
@@ -201,7 +201,7 @@ sign-off record. The power figures that were first taken on T19 read the
 parasitics of T17's sign-off run against T19's netlists and are void.
 
 Not done: a DRC of either whole die. The sign-off command checks a fifth of
-the 10 um windows of a level. We started the platform's deck on the whole
+the 10 um windows of a level. The platform's deck was started on the whole
 partition GDS twice, once hierarchical and once flat in 40 um tiles. Each
 had covered about a third of the deck's rules after two hours on one core,
-and we stopped both.
+and both were stopped.

@@ -211,7 +211,7 @@ interleaved and a bank holds one tile, because the link time is the same
 whatever the order. Only overlapping the drain with the next tile's compute
 removes the turnover (74.8 at L = 4).
 
-We therefore recommend variant C for the arbitration RTL at L = 4, or B
+The record therefore recommends variant C for the arbitration RTL at L = 4, or B
 only if L = 2 or 3 is chosen.
 
 Notes for the specification

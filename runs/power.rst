@@ -3,10 +3,10 @@ Standard-cell power
 
 The specification holds the engine's standard-cell power while idle
 (configured, no operands) to 15% of its full-load power, and with one row
-quarter active to 45%. No SRAM may be enabled while idle. We measure the
-three states on the netlists of both levels, each with the activity of its
-own gate-level simulation of the bench, and add the top and the four
-partition copies. SRAM macros are not standard cells and are left out of
+quarter active to 45%. No SRAM may be enabled while idle. The
+three states are measured on the netlists of both levels, each with the
+activity of its own gate-level simulation of the bench, and the top and the
+four partition copies are added. SRAM macros are not standard cells and are left out of
 the figures, as are the four partition instances at the top, whose cells
 are counted in the partition figures.
 

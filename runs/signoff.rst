@@ -76,8 +76,9 @@ partitions no power in its power and IR checks (the top's own 81.7 mW only,
 0.47% on VDD). The partition's GDS had been written again after run P11 with
 a new date in its header, so the partition's sign-off run no longer matched
 its GDS by content and the top took the partition as a bare Liberty view.
-We stopped that run, put the partition's release run (same layout, the
-rewritten GDS) in the partition's sign-off folder, and started again; the
+That run was stopped, the partition's release run (same layout, the
+rewritten GDS) was put in the partition's sign-off folder, and the top's run
+was started again; the
 GDS is now written without dates (ddb2d99). In the run that counts, the
 power check notes that each ope_part counts with the 110.8 mW of its own run.
 
@@ -240,7 +241,7 @@ All 436 deck markers lie between a pin of an SRAM model and that model's own
 M4 supply strip, 24 nm apart in the platform's LEFs: the eight staging
 SRAMs at the top, and the bank SRAMs of three partition copies. These
 models have no layout, so the GDS keeps their LEF pins, and no wire of the
-design is involved. The cure is an SRAM model of our own.
+design is involved. The cure would be an SRAM model of the project's own.
 
 The IR check carried the four partitions' power this time (528 mW in all),
 since the partition's run was complete; in run T16 it carried only the top's
