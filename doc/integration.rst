@@ -375,10 +375,12 @@ from the committed file, or an SRAM cell that is not an empty black box.
 What is open
 ------------
 
-- Sign-off. The partition is signed off (SIGNOFF PASS, run P11, and its
-  release run). The top is not signed off: its whole run on the closure
-  layout (run T20) gave SIGNOFF OPEN, 28 checks passed, with only the IR
-  check open on its listed row.
+- Sign-off. The partition is signed off: the release run of 1.0 (commit
+  ab59d16) gave SIGNOFF PASS with 29 checks passed. The top is not signed
+  off: the same release run failed on the IR check alone, 29 checks
+  passed, since a release run counts the check's listed ``tool:`` row as
+  failed; the whole run on the same layout (run T20) gave SIGNOFF OPEN, 28
+  checks passed, with only the IR check open on that row.
 - IR drop. The sign-off command's IR check places each partition's current
   on the partition's centre line, which the layout does not, and it stays
   open in ``signoff/pending`` as a ``tool:`` row (3.38% and 3.24% on run
@@ -390,7 +392,16 @@ What is open
   check allows. Setup and hold are met in every mode, also flat.
 - The top is 1.83 times as wide as high, against about 2 in the
   specification.
-- DRC was run by the sign-off command on a fifth of the windows of each
-  level, not on the whole dies.
+- DRC was run by the sign-off command on the windows that it draws, not on
+  the whole dies: 206 of the partition's 255 windows in twenty draws (the
+  windows never drawn lie mostly over the bank SRAMs and along the north
+  edge) and about 600 of the top's 2,205 in two.
 - The SRAM timing views are typical only, so slacks through the SRAMs stay
   estimates until the real memories' views replace them.
+- Synthesis reads the constraints of each level without the mode file that
+  they source, which its SDC reader is not given the folder of (a warning
+  in the synthesis log of both levels). Synthesis therefore runs without
+  the case analysis of ``scan_mode`` and without the 5% and 10% timing
+  derates; the layout stages read the whole constraints and close timing
+  with them. The netlists were not rebuilt with the folder given, since
+  that would reopen the closed layouts.

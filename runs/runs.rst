@@ -387,3 +387,25 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 134,055 um2, 64%
      - Closure runs; sign-off record
+   * - P12
+     - ab59d16, release rebuild
+     - ope_part
+     - routed
+     - +9.9
+     - 0
+     - +30.4
+     - 306
+     - 0
+     - 13,872 um2, 58%
+     - Sign-off, release 1.0
+   * - T21
+     - ab59d16, release rebuild
+     - ope_top
+     - routed, ECO
+     - +10.7
+     - 0
+     - +20.4
+     - 2,896
+     - 0
+     - 134,055 um2, 64%
+     - Sign-off, release 1.0

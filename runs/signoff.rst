@@ -1,11 +1,147 @@
 Sign-off of the routed passes
 =============================
 
-Both levels were run whole by the sign-off command three times. The closure
-pass (runs P11 and T20 of the runs table) is the one that stands; the earlier
-passes follow below as they were recorded. The lines are copied from the
+Both levels were run whole by the sign-off command four times. The release
+run of 1.0 (runs P12 and T21 of the runs table, which rebuilt the closure
+layouts P11 and T20 from a clean checkout) is the one that stands; the
+earlier passes follow below as they were recorded. The lines are copied from the
 command's summaries, and the main figures of each level stand in
 ``runs/signoff.csv``, which ``signoff run --record`` writes.
+
+Release 1.0 (commit ab59d16)
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on a clean clone of
+ab59d16, with an empty build folder, an empty home folder and only the
+platform and kit paths set, on a newly installed machine. The clone stood
+beside the lock's reference copy, so the lock check ran at both levels. The
+make call rebuilt both levels from the RTL to GDS in 9 minutes (11:02 to
+11:11 UTC) at 8 threads. The rebuilt layouts are those of runs P11 and T20:
+every figure that the partition's run shares with run P11 in
+``runs/signoff.csv`` came out the same (setup +19.841 ps, hold +12.007 ps,
+66,747 synthesized cells, 577,080 um of wire, 110.808 mW), and the flow's
+own reports of the top read as for T20 (setup +10.7 ps at SS, hold +8.2 ps at
+FF, 139,838 cells).
+
+Partition, ``signoff run signoff/ope_part.toml --release -j 8``, 35 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  design       14 of 14 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 91 s
+    PASS  crossings    4 of 4 items passed, 137 s
+    PASS  equiv        6 of 6 items passed, 256 s
+    PASS  coverage     3 of 3 items passed, 319 s
+    PASS  macros       7 of 7 items passed, 446 s
+    PASS  lvs          7 of 7 items passed, 451 s
+    PASS  parasitics   3 of 3 items passed, 853 s
+    PASS  electrical   19 of 19 items passed, 853 s
+    PASS  slack        54 of 54 items passed, 858 s
+    PASS  corners      14 of 14 items passed, 858 s
+    PASS  bench        15 of 15 items passed, 907 s
+    PASS  rtl          6 of 6 items passed, 1127 s
+    PASS  routing      6 of 6 items passed, 1443 s
+    PASS  gatesim      24 of 24 items passed, 1580 s
+    PASS  drc          3 of 3 items passed, 1621 s
+    PASS  power        3 of 3 items passed, 1650 s
+    PASS  ir           2 of 2 items passed, 1816 s
+    PASS  mutants      2 of 2 items passed, 1828 s
+    PASS  exceptions   3 of 3 items passed, 2105 s
+    PASS  clocks       15 of 15 items passed, 2106 s
+    PASS  constrained  26 of 26 items passed, 2106 s
+    PASS  sdc          29 of 29 items passed, 2106 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ope_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The deck check ran on 51 of the die's 255 windows and found no marker outside
+the 12 rules that stock blocks break (46,764 such markers); the mutant check
+caught 26 of 30 with the same survivors as run P11 (12, 21, 24 and 29); the
+IR check read 1.84 mV (0.26%).
+
+Top, ``signoff run signoff/ope_top.toml --release -j 8``, 3 hours 38 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    6 of 6 items passed, 128 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  bench        16 of 16 items passed, 168 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 336 s
+    PASS  rtl          6 of 6 items passed, 414 s
+    PASS  gatesim      24 of 24 items passed, 718 s
+    PASS  mutants      2 of 2 items passed, 863 s
+    PASS  placement    4 of 4 items passed, 1761 s
+    PASS  grid         7 of 7 items passed, 2482 s
+    PASS  crossings    11 of 11 items passed, 3434 s
+    PASS  power        4 of 4 items passed, 4568 s
+    PASS  parasitics   3 of 3 items passed, 6207 s
+    PASS  electrical   19 of 19 items passed, 6208 s
+    PASS  corners      14 of 14 items passed, 6219 s
+    PASS  slack        57 of 57 items passed, 6227 s
+    PASS  lvs          7 of 7 items passed, 6589 s
+    PASS  drc          3 of 3 items passed, 6855 s
+    FAIL  ir           0 of 2 items passed, 7099 s
+    PASS  exceptions   3 of 3 items passed, 11631 s
+    PASS  constrained  26 of 26 items passed, 11632 s
+    PASS  clocks       18 of 18 items passed, 11632 s
+    PASS  sdc          33 of 33 items passed, 11633 s
+    PASS  macros       11 of 11 items passed, 11729 s
+    PASS  routing      6 of 6 items passed, 13077 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL ope_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+A release run does not accept an open row of ``signoff/pending``, so the IR
+check, open on its ``tool:`` row in the whole run on T20, failed here with
+the same readings, tried again on the same layout::
+
+    fail drop/VDD: 3.3784 % (at most 2), 23.6 mV at u_part2 (390.096, 253.347) [open: tool: ...]
+    fail drop/VSS: 3.2406 % (at most 2), 22.7 mV at u_part2 (390.096, 252.963) [open: tool: ...]
+
+Every other check passed, the lock, level and record checks among them. The
+figures match run T20: setup +9.6 ps (func and capture at SS), hold +8.2 ps
+(FF), 524.96 mW, 211,779 um2 of die, 2,019,029 um of wire, 90,178
+synthesized and 139,838 placed cells, 26 of 30 mutants caught (survivors 3,
+11, 20 and 28), and no deck marker outside the 17 rules that stock blocks
+break on 441 of the 2,205 windows, with the staging SRAMs as black boxes.
+
+The own checks of ``make signoff`` in the same call:
+
+* ``make check-part-route check-top-route``: no router violation and no
+  unrouted net; setup +9.9 ps and +10.7 ps at SS, hold +12.3 ps and +8.2 ps
+  at FF by the flow's extraction.
+* ``make check-part-cells check-top-cells``: SLVT 10.4% of 74,717 cells and
+  12.0% of 139,838; partition utilization 57.6%.
+* ``make check-part-clocks``: skew 69.7 ps at SS and 46.7 ps at FF.
+  ``make check-top-clocks``: ``clk_core`` 122.1 ps at SS and 83.7 ps at FF,
+  open on its listed row; ``clk_fab`` 71.8 and 51.5 ps.
+* ``make scan-part`` and ``make scan-top``: 8 and 40 chains shift (512 s and
+  2,385 s). ``make xcheck-part`` and ``make xcheck-top`` pass.
+* ``make power-simulation`` and ``make power-figures``: the runs
+  ``full_load``, ``idle`` and ``quarter`` pass on the final netlists; full
+  load 314.262 mW, idle 10.45%, quarter 33.84%, no SRAM enabled while idle.
+* ``make ir-estimate-final``: partition 0.542% and 0.457%, top 1.054% and
+  1.118%, both together 1.596% and 1.576% at 1.25 times full load.
+* ``make flat-timing``: setup +9.7 ps (func and capture at SS), +144.1 ps in
+  shift, hold +19.9 ps at SS and +8.2 ps at FF; every mode and corner met.
+
+``make handoff test-pin-order THREADS=4`` in the same clone, while the top's
+run went on, printed ``hand-off: PASS, 27 of 27 items in build/handoff``, and the
+pin-order self-test failed the swapped lane in both checks as it must.
+
+Nineteen more draws of the partition's deck check on the release layout,
+``signoff run signoff/ope_part.toml --only drc --seed N -j 4`` for N = 1 to
+19, each passed on 51 windows, with 43,310 to 47,706 markers in the stock
+rules and none outside them; a twentieth (seed 20) was stopped unfinished.
+With the release run's draw they drew 206 of the 255 windows, counted by
+the place of each window's clipped layout (a reading of the window files,
+not a check of the project). The 49 windows never drawn lie mostly over the
+bank SRAMs' black boxes and along the die's north edge; they were not
+checked.
 
 Closure pass: partition (run P11)
 ---------------------------------
