@@ -133,6 +133,11 @@ The own checks of ``make signoff`` in the same call:
 run went on, printed ``hand-off: PASS, 27 of 27 items in build/handoff``, and the
 pin-order self-test failed the swapped lane in both checks as it must.
 
+A rehearsal of the continuous integration, ``.ci/run`` on a clean clone of
+8477ebd with an empty home folder and only the system paths, passed in 21
+minutes on the same machine, after its Python set-up learnt to take Debian's
+pytest package where the system Python refuses pip.
+
 Nineteen more draws of the partition's deck check on the release layout,
 ``signoff run signoff/ope_part.toml --only drc --seed N -j 4`` for N = 1 to
 19, each passed on 51 windows, with 43,310 to 47,706 markers in the stock
