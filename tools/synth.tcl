@@ -58,7 +58,14 @@ read_rtl {*}$rtl_args {*}$rtl_files
 link_design $top
 
 # CONSTRAINTS
-read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc_file
+# The block's SDC sources the sign-off helpers and the project's mode file,
+# so both folders are opened to it. A constraint line that cannot run is
+# only a warning (SDC-002) here; tools.mk fails the run on one.
+set sdc_args {}
+foreach dir $::env(SYNTH_SDC_DIRS) {
+  lappend sdc_args -read_dir $dir
+}
+read_sdc {*}$sdc_args $sdc_file
 
 # SYNTHESIS
 # SYNTH_STAGES names a folder for the inner stages, which guide the
@@ -75,3 +82,15 @@ report_cell_usage -flat > $out_dir/synth_cells.txt
 report_design_area > $out_dir/synth_area.txt
 report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_netlist $out_dir/synth.v
+
+# CONSTRAINTS IN USE
+# After the netlist is written, the log shows that the mode file applied: no
+# path is timed through scan_mode (its case analysis), and the worst slack
+# changes when the derates are taken off.
+puts "constraints: paths through scan_mode, which the flow mode holds at 0:"
+report_checks -through [get_ports scan_mode] -format end
+puts "constraints: worst setup slack with the derates:"
+report_worst_slack -max -digits 1
+unset_timing_derate
+puts "constraints: worst setup slack with the derates taken off:"
+report_worst_slack -max -digits 1
