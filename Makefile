@@ -51,7 +51,7 @@ PART := $(BUILD)/ope_part
 PART_MACRO := fakeregfile_128x64
 PART_LEFS := $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/$(PART_MACRO).lef
 PART_SDC := $(SDC_DIR)/ope_part/flow.sdc
-PART_SDC_ALL = $(PART_SDC) $(wildcard $(SDC_DIR)/ope_part/*.tcl)
+PART_SDC_ALL = $(PART_SDC) $(wildcard $(SDC_DIR)/ope_part/*.tcl) $(SDC_DIR)/modes.tcl
 PART_RTL = $(shell $(FIELD) $(PART_DESIGN) files)
 PART_INC = $(shell $(FIELD) $(PART_DESIGN) inc)
 PART_RESETS = $(shell $(FIELD) $(PART_DESIGN) resets)
@@ -66,7 +66,7 @@ TOP := $(BUILD)/ope_top
 TOP_MACRO := fakeram_256x128
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/$(TOP_MACRO).lef $(PART)/views/ope_part.lef
 TOP_SDC := $(SDC_DIR)/ope_top/flow.sdc
-TOP_SDC_ALL = $(TOP_SDC) $(wildcard $(SDC_DIR)/ope_top/*.tcl)
+TOP_SDC_ALL = $(TOP_SDC) $(wildcard $(SDC_DIR)/ope_top/*.tcl) $(SDC_DIR)/modes.tcl
 TOP_RTL = $(shell $(FIELD) $(TOP_DESIGN) files)
 TOP_INC = $(shell $(FIELD) $(TOP_DESIGN) inc)
 TOP_RESETS = $(shell $(FIELD) $(TOP_DESIGN) resets)
@@ -82,6 +82,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 # $(1) build folder, $(2) top, $(3) RTL, $(4) includes, $(5) SDC, $(6) macro,
 # $(7) black boxes, $(8) modules kept apart, $(9) resets
 synth_env = SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_FILES="$(3)" SYNTH_INCLUDES="$(4)" SYNTH_SDC=$(5) \
+  SYNTH_SDC_DIRS="$(SDC_HELPER_DIR) $(abspath $(SDC_DIR))" \
   SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="$(8)" SYNTH_RESETS="$(9)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_LIBS="$(call cell_libs,SS)" MACRO_LIBS_SS="$(LIB_DIR)/$(6).lib" \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(LEF_DIR)/$(6).lef"
