@@ -667,3 +667,12 @@ ir-estimate-power: $(PART)/ir_estimate_power.txt $(TOP)/ir_estimate_power.txt
 .PHONY: ir-estimate-final
 ir-estimate-final:
 	$(MAKE) ir-estimate-power IR_STAGE=route TOP_IR_STAGE=eco
+
+# CLOCK GATE ENABLES
+# Setup slack at every clock gate's enable on the last stage of each level.
+.PHONY: gate-slack
+gate-slack:
+	$(part_env) CORNERS="$(CORNERS)" GATE_STAGE=route GATE_REPORT=$(PART)/reports/gate_slack.txt \
+	  $(call run_layout,scripts/gate_slack.tcl,$(PART)/gate_slack.log)
+	$(top_env) CORNERS="$(CORNERS)" GATE_STAGE=eco GATE_REPORT=$(TOP)/reports/gate_slack.txt \
+	  $(call run_layout,scripts/gate_slack.tcl,$(TOP)/gate_slack.log)

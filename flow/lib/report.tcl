@@ -60,3 +60,30 @@ proc note_unrouted {} {
   }
   note "unrouted nets: $unrouted"
 }
+
+# Setup slack at the enable of each clock gate, worst first, at every corner.
+proc report_gates {path} {
+  set gates {}
+  foreach inst [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $inst ref_name]]} {
+      lappend gates [get_full_name $inst]
+    }
+  }
+  close [open $path w]
+  foreach corner $::corners {
+    set rows {}
+    foreach gate $gates {
+      set ends [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -corner $corner]
+      if {[llength $ends] == 0} {
+        error "no timed path to the enable of $gate"
+      }
+      lappend rows [list [get_property [lindex $ends 0] slack] $gate]
+    }
+    set file [open $path a]
+    puts $file "== corner $corner, setup slack at the enable of each clock gate"
+    foreach row [lsort -real -index 0 $rows] {
+      puts $file [format "%8.1f  %s" {*}$row]
+    }
+    close $file
+  }
+}
