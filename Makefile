@@ -347,6 +347,7 @@ ci-layout: flow check early-part early-top check-part-slack check-top-slack chec
 
 # OWN CHECKS ON THE ROUTED LEVELS
 .PHONY: check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks flat-timing
+.PHONY: check-top-hold-classes
 check-part-route: $(PART)/route.odb
 	$(PYTHON) scripts/check_route.py --block ope_part --summary $(PART)/reports/route_summary.txt
 check-top-route: $(TOP)/eco.odb
@@ -364,6 +365,18 @@ check-part-clocks: $(PART)/route.odb
 check-top-clocks: $(TOP)/eco.odb
 	$(PYTHON) scripts/check_clocks.py --block ope_top --report $(TOP)/reports/eco_clock.txt \
 	  --periods clk_core=714 clk_fab=1000
+
+# Hold buffers of the top by path class and by the clock tree branches that
+# launch and capture them, at the fast corner, on the ECO stage's database and
+# with its constraints.
+HOLD_CLASSES := $(TOP)/hold_classes
+HOLD_STAGE ?= eco
+HOLD_SDC ?= $(TOP_ECO_SDC)
+check-top-hold-classes: $(TOP)/$(HOLD_STAGE).odb
+	@mkdir -p $(HOLD_CLASSES)
+	$(top_env) CORNERS=ff SDC_FILE=$(HOLD_SDC) HOLD_STAGE=$(HOLD_STAGE) HOLD_OUT=$(HOLD_CLASSES) \
+	  $(call run_layout,scripts/hold_classes.tcl,$(HOLD_CLASSES)/hold_classes.log)
+	$(PYTHON) scripts/hold_classes.py --folder $(HOLD_CLASSES)
 
 # Flat timing reads the final netlists and parasitics that the sign-off runs
 # of both levels leave behind, one corner and mode a session.
