@@ -111,7 +111,36 @@ proc scan_is_first_stage {name patterns} {
 # flops behind one clock gate are kept together, in the order of their mean
 # height, because neighbours on different gated branches of the tree need
 # hold buffers on the scan path.
-proc scan_half {flops decreasing} {
+#
+# Given a row height, the flops of a group are taken in rows of that height,
+# east and west in turn. Where no placement follows the stitch this is
+# needed: sorted by height alone, every hop of a dense half crosses a random
+# part of its width, and the restitched top had four times the first stitch's
+# east-west scan wire in the band of result buses under the partitions. A
+# height of zero keeps the order by height.
+proc scan_rows {flops band} {
+  set keyed {}
+  foreach flop [lsort -real -index 1 $flops] {
+    lappend keyed [list [expr {int([lindex $flop 2] / $band)}] $flop]
+  }
+  set ordered {}
+  set segment {}
+  set row ""
+  set reverse 0
+  foreach item [lsort -integer -index 0 $keyed] {
+    if {[lindex $item 0] ne $row && [llength $segment]} {
+      lappend ordered {*}[if {$reverse} {lreverse $segment} else {set segment}]
+      set reverse [expr {!$reverse}]
+      set segment {}
+    }
+    set row [lindex $item 0]
+    lappend segment [lindex $item 1]
+  }
+  lappend ordered {*}[if {$reverse} {lreverse $segment} else {set segment}]
+  return $ordered
+}
+
+proc scan_half {flops decreasing band} {
   set sums [dict create]
   set counts [dict create]
   foreach flop $flops {
@@ -125,11 +154,18 @@ proc scan_half {flops decreasing} {
     lappend keyed [concat $flop [expr {double([dict get $sums $group]) / [dict get $counts $group]}]]
   }
   set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
-  set keyed [lsort -real $order -index 2 $keyed]
+  if {$band > 0} {
+    set keyed [scan_rows $keyed $band]
+    if {$decreasing} {
+      set keyed [lreverse $keyed]
+    }
+  } else {
+    set keyed [lsort -real $order -index 2 $keyed]
+  }
   return [lsort -real $order -index 4 $keyed]
 }
 
-proc scan_order {flops count} {
+proc scan_order {flops count band} {
   set sorted [lsort -real -index 1 $flops]
   set total [llength $sorted]
   set chains {}
@@ -138,8 +174,8 @@ proc scan_order {flops count} {
     set last [expr {(($chain + 1) * $total) / $count - 1}]
     set strip [lrange $sorted $first $last]
     set half [expr {[llength $strip] / 2}]
-    set west [scan_half [lrange $strip 0 [expr {$half - 1}]] 0]
-    set east [scan_half [lrange $strip $half end] 1]
+    set west [scan_half [lrange $strip 0 [expr {$half - 1}]] 0 $band]
+    set east [scan_half [lrange $strip $half end] 1 $band]
     lappend chains [concat $west $east]
   }
   return $chains
@@ -250,13 +286,14 @@ proc scan_report_chain {out port domain chain} {
 
 # Orders the chains of every domain and hands each to a procedure that joins
 # its ends, with the block, the chain's port index and its flops
-proc scan_build {chain_ports first_stage_patterns report join} {
+proc scan_build {chain_ports first_stage_patterns report join band} {
   set block [ord::get_db_block]
+  set band [expr {$band * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set domains [scan_domains $chain_ports]
   set out [open $report w]
   puts $out "chain domain length first last"
   dict for {domain ports} $chain_ports {
-    set chains [scan_order [dict get $domains $domain] [llength $ports]]
+    set chains [scan_order [dict get $domains $domain] [llength $ports] $band]
     foreach port $ports chain $chains {
       set chain [scan_fix_end $chain $first_stage_patterns]
       {*}$join $block $port $chain
@@ -271,8 +308,8 @@ proc scan_join_ports {in_bus out_bus block port chain} {
   scan_drive_output $block "${out_bus}\[$port\]" $last
 }
 
-proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report} {
-  scan_build $chain_ports $first_stage_patterns $report [list scan_join_ports $in_bus $out_bus]
+proc scan_stitch {chain_ports in_bus out_bus first_stage_patterns report band} {
+  scan_build $chain_ports $first_stage_patterns $report [list scan_join_ports $in_bus $out_bus] $band
 }
 
 # RESTITCH AFTER PLACEMENT
@@ -348,6 +385,6 @@ proc scan_join_ends {ends block port chain} {
   }
 }
 
-proc scan_restitch {chain_ports ends first_stage_patterns report} {
-  scan_build $chain_ports $first_stage_patterns $report [list scan_join_ends $ends]
+proc scan_restitch {chain_ports ends first_stage_patterns report band} {
+  scan_build $chain_ports $first_stage_patterns $report [list scan_join_ends $ends] $band
 }

@@ -20,6 +20,7 @@ set scan_chains {clk_core {0 1 2 3 4 5 6 7}}
 set scan_exclude {}
 set scan_first_stage {*stage1_q*}
 set scan_restitch 1
+set scan_row_band 0
 set pin_exclude {left:* right:* top:*}
 set repin_after_placement 1
 

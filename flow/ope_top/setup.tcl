@@ -20,7 +20,12 @@ set scan_out_bus scan_out
 set scan_chains {clk_core {32 33 34 35 36 37} clk_fab {38 39}}
 set scan_exclude {}
 set scan_first_stage {*stage1_q*}
-set scan_restitch 0
+set scan_restitch 1
+
+# No placement shortens the restitched chains, so each clock group is taken
+# in rows of 16 placement rows. Ordered by height, the chains overflowed the
+# band under the partitions and the result buses were routed around it.
+set scan_row_band 4.32
 
 # ROUTING
 # The partitions take every layer up to M6 over their area and the staging

@@ -18,7 +18,7 @@ if {$region_release eq "first"} {
 }
 
 # SCAN STITCH
-scan_stitch $scan_chains $scan_in_bus $scan_out_bus $scan_first_stage $build_dir/reports/scan_chains.txt
+scan_stitch $scan_chains $scan_in_bus $scan_out_bus $scan_first_stage $build_dir/reports/scan_chains.txt $scan_row_band
 
 # PINS
 if {$repin_after_placement} {
@@ -43,7 +43,7 @@ if {$region_release eq "timing"} {
   puts "regions released: [region_release]"
 }
 if {$scan_restitch} {
-  scan_restitch $scan_chains $scan_ends $scan_first_stage $build_dir/reports/scan_chains.txt
+  scan_restitch $scan_chains $scan_ends $scan_first_stage $build_dir/reports/scan_chains.txt $scan_row_band
 }
 estimate_parasitics -placement
 repair_design
