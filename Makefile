@@ -256,8 +256,12 @@ IR_LOAD_FACTOR ?= 1.25
 IR_ACTIVITY ?= 0.2
 IR_BUMP_PITCH ?= 50
 IR_BUMP_SIZE ?= 16
+# M8 and M9 take M7's sheet resistance, 0.401 ohm a square, as the sign-off
+# command's IR check does, because the kit gives them none. The extraction
+# rules give 8.4e-3 and 8.9e-3 (0.34 and 0.36 ohm a square).
+IR_UPPER_RC ?= M8 1.0025e-2 M9 1.0025e-2
 IR_SETTINGS = CORNERS=ss IR_STAGE=$(IR_STAGE) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_LOAD_FACTOR=$(IR_LOAD_FACTOR) \
-  IR_ACTIVITY=$(IR_ACTIVITY) IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE)
+  IR_ACTIVITY=$(IR_ACTIVITY) IR_BUMP_PITCH=$(IR_BUMP_PITCH) IR_BUMP_SIZE=$(IR_BUMP_SIZE) IR_UPPER_RC="$(IR_UPPER_RC)"
 
 $(PART)/ir_estimate.txt: $(PART)/$(IR_STAGE).odb scripts/ir_estimate.tcl signoff/ope_part.limits.toml
 	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=$(PART_IR_LIMITS) \
@@ -645,17 +649,29 @@ power-figures: $(POWER)/ope_part.txt $(POWER)/ope_top.txt
 
 # IR ESTIMATE AT FULL LOAD
 # The same estimate with each cell at its full-load power from the figures
-# above, which must come from the estimate's own stage.
+# above, which must come from the estimate's own stage. At the top it stands
+# in for the sign-off command's IR check: each partition's current enters the
+# top's grid where the partition's own M5 straps feed its M6 pins, binned
+# from its placement, and the top is fed at the sign-off configuration's
+# points, a square of the M9 straps' width each.
+IR_FEED_SIZE ?= 2.0
+
 $(PART)/ir_estimate_power.txt: $(PART)/$(IR_STAGE).odb $(POWER)/ope_part.txt scripts/ir_estimate.tcl signoff/ope_part.limits.toml
 	$(part_env) $(IR_SETTINGS) IR_SOURCES=pins IR_LIMITS=$(PART_IR_LIMITS) \
 	  IR_MACRO_MW="$(PART_MACRO) 3.5" IR_PART_REPORT= IR_POWER_FILE=$(POWER)/ope_part_full_load.tsv IR_REPORT=$@ \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(PART)/ir_estimate_power.log)
 	@grep '^ir-estimate' $(PART)/ir_estimate_power.log
 
-$(TOP)/ir_estimate_power.txt: $(TOP)/$(TOP_IR_STAGE).odb $(PART)/ir_estimate_power.txt $(POWER)/ope_top.txt scripts/ir_estimate.tcl \
-    signoff/ope_top.limits.toml
-	$(top_env) $(IR_SETTINGS) IR_STAGE=$(TOP_IR_STAGE) IR_SOURCES=bumps IR_LIMITS=$(TOP_IR_LIMITS) \
-	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate_power.txt \
+$(PART)/ir_feeds.txt: $(PART)/$(IR_STAGE).odb $(POWER)/ope_part.txt scripts/ir_feed_map.tcl
+	$(part_env) $(IR_SETTINGS) IR_MACRO_MW="$(PART_MACRO) 3.5" IR_POWER_FILE=$(POWER)/ope_part_full_load.tsv \
+	  IR_FEED_MAP=$@ $(call run_layout,scripts/ir_feed_map.tcl,$(PART)/ir_feeds.log)
+	@grep '^ir feeds' $(PART)/ir_feeds.log
+
+$(TOP)/ir_estimate_power.txt: $(TOP)/$(TOP_IR_STAGE).odb $(PART)/ir_estimate_power.txt $(PART)/ir_feeds.txt \
+    $(POWER)/ope_top.txt $(BUMP_SOURCES) scripts/ir_estimate.tcl signoff/ope_top.limits.toml
+	$(top_env) $(IR_SETTINGS) IR_STAGE=$(TOP_IR_STAGE) IR_LIMITS=$(TOP_IR_LIMITS) \
+	  IR_SOURCES=points IR_SOURCE_POINTS=$(BUMP_SOURCES) IR_SOURCE_SIZE=$(IR_FEED_SIZE) \
+	  IR_MACRO_MW="$(TOP_MACRO) 5.0" IR_PART_REPORT=$(PART)/ir_estimate_power.txt IR_PART_FEEDS=$(PART)/ir_feeds.txt \
 	  IR_POWER_FILE=$(POWER)/ope_top_full_load.tsv IR_REPORT=$@ \
 	  $(call run_layout,scripts/ir_estimate.tcl,$(TOP)/ir_estimate_power.log)
 	@grep '^ir-estimate' $(TOP)/ir_estimate_power.log
