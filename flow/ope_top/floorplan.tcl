@@ -124,10 +124,95 @@ tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
+# EDGE STRAPS OVER THE PARTITIONS
+# The regular M7 straps fall up to 9 um inside some partition edges, and the
+# outer bank columns then draw their current along that much of the M6 pins.
+# Each edge whose nearest M7 strap of a net is further in than
+# edge_strap_reach gets one of that net over the end of the pins, moved
+# inwards until it clears the regular straps by their own spacing.
+set m7_width 0.544
+set m7_spacing 0.288
+set m7_pitch 8.704
+set m7_offset 1.0
+set edge_strap_reach 2.0
+set part_master [[ord::get_db] findMaster ope_part]
+set pin_left 1e9
+set pin_right -1e9
+foreach net {VDD VSS} {
+  foreach mpin [[$part_master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_left [expr {min($pin_left, double([$box xMin]) / $dbu)}]
+      set pin_right [expr {max($pin_right, double([$box xMax]) / $dbu)}]
+    }
+  }
+}
+# The grid starts each set of straps with ground.
+set m7_step [expr {$m7_width + $m7_spacing}]
+set regular_straps {}
+for {set x [expr {$core_left + $m7_offset}]} {$x < $core_left + $core_width} {set x [expr {$x + $m7_pitch}]} {
+  lappend regular_straps VSS $x VDD [expr {$x + $m7_step}]
+}
+
+proc strap_clear {x net straps step} {
+  foreach {other other_x} $straps {
+    set gap [expr {abs($x - $other_x)}]
+    if {$gap < $step - 1e-6 && !($other eq $net && $gap < 1e-6)} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set edge_straps {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "ope_part"} {
+    continue
+  }
+  set part_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  foreach {end inward} [list [expr {$part_x + $pin_left + $m7_width / 2}] 1 \
+      [expr {$part_x + $pin_right - $m7_width / 2}] -1] {
+    set missing {}
+    foreach net {VDD VSS} {
+      set near 0
+      foreach {other other_x} $regular_straps {
+        if {$other eq $net && $inward * ($other_x - $end) >= 0 && \
+            $inward * ($other_x - $end) <= $edge_strap_reach} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend missing $net
+      }
+    }
+    for {set shift 0.0} {[llength $missing] > 0 && $shift < $edge_strap_reach} {set shift [expr {$shift + 0.004}]} {
+      set placed {}
+      set x [expr {$end + $inward * $shift}]
+      foreach net $missing {
+        lappend placed $net [expr {round($x / 0.004) * 0.004}]
+        set x [expr {$x + $inward * $m7_step}]
+      }
+      set fits 1
+      foreach {net x} $placed {
+        if {![strap_clear $x $net $regular_straps $m7_step]} {
+          set fits 0
+        }
+      }
+      if {$fits} {
+        lappend edge_straps {*}$placed
+        set missing {}
+      }
+    }
+    if {[llength $missing] > 0} {
+      error "floorplan: no room for an M7 strap of $missing at the edge of [$inst getName]"
+    }
+  }
+}
+puts "edge straps: [expr {[llength $edge_straps] / 2}] on M7 ([join $edge_straps { }])"
+
 # POWER GRID
 # M8 and M9 carry the grid alone, as a dense mesh under the bumps. The M7
 # straps only take it down to the M6 pins of the partitions and the south band,
-# so one pair every 8.7 um is enough. M8 and M9 take straps of the kit's
+# so one pair every 8.7 um and the edge straps above are enough. M8 and M9 take straps of the kit's
 # largest width, 2.0 um, which need 1.0 um of spacing over long runs, so VDD
 # and VSS are spread evenly over a 6.0 um pitch and each net has a third of
 # both layers.
@@ -143,9 +228,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 8.704 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+foreach {net x} $edge_straps {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $core_width -offset [expr {$x - $core_left}] \
+    -number_of_straps 1 -nets $net
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
