@@ -67,6 +67,13 @@ it should. The bad inputs were made in scratch copies outside the repository.
      - FAIL, exit 1: ``ir: drop summed over the levels is over the limit on
        engine VDD, engine VSS`` at 2.36% and 2.71%; before this, the script
        only marked a rail ``over`` in its report and passed
+   * - ``scripts/ir_feed_map.tcl`` and ``scripts/ir_estimate.tcl``, the
+       top's IR stand-in
+     - the routed top of T20 with the edge straps, given a partition feed
+       map without its VSS lines; and T20 itself
+     - FAIL, exit 2: ``ir: build/ope_part/ir_feeds.txt places 0.000 mW on
+       VSS, where the partition's estimate drew 115.243 mW``; T20 fails on
+       the top's 2% share (2.113% and 2.054%)
    * - ``scripts/check_flat.py``
      - a copy of the flat results of runs P9 and T16 with the shift FF
        result removed and the func SS hold set to -4.0 ps
