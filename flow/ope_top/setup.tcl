@@ -47,8 +47,12 @@ set hold_margin 0.0
 # their setup lacked.
 set groute_hold_repair 0
 
-# The routed top's last round aims 10 ps of setup and 5 ps of hold past the
-# flow's extraction, which read 2 to 3 ps more slack than sign-off's on the
-# stream inputs and 0.5 ps more hold at the staging SRAMs' data inputs.
+# Hold repair pads only the ends that miss its margin. Padding the ends that
+# met hold narrowly took 3,175 buffers in one routed round for a single end
+# that missed. The routed top's last round aims 10 ps of setup and 1 ps of
+# hold past the flow's extraction, which read 2 to 3 ps more slack than
+# sign-off's on the stream inputs and 0.5 ps more hold at the staging SRAMs'
+# data inputs.
+set hold_missed_only 1
 set eco_setup_margin 10.0
-set eco_hold_margin 5.0
+set eco_hold_margin 1.0

@@ -174,7 +174,7 @@ report_tree "after balance"
 worst_slacks "balance"
 
 # TIMING REPAIR
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+source $::env(TOOL_HOOKS)/tree_repair.tcl
 
 # DETAILED PLACEMENT
 detailed_placement
