@@ -2,7 +2,7 @@
 # synthesized cell area, then tree, repair and hold 1.054 times that. The
 # aim lies a little above 57%, because the die goal of 24,900 um2 holds at
 # that area only from about 57.3% up.
-set outline_target_util 0.577
+set outline_target_util 0.587
 set outline_scan_growth 1.12
 set outline_repair_growth 1.054
 set outline_tap_share 0.006
