@@ -22,3 +22,10 @@ save_image -resolution $resolution \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Layers/* true} \
   -display_option {Instances/StdCells/* false} \
   $out\_grid.png
+
+# CLOCK TREE
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock true} \
+  -display_option {Instances/StdCells/* false} -display_option {Instances/Physical/* false} \
+  $out\_clock.png
