@@ -107,6 +107,9 @@ foreach net $leaf_nets {
 }
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+if {![info exists macro_tap_levels]} {
+  set macro_tap_levels 1
+}
 set macro_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
 set macro_nets [dict create]
 foreach held $held_pins {
@@ -138,6 +141,13 @@ foreach held $held_pins {
     continue
   }
   set upper [[$best findITerm A] getNet]
+  for {set level 1} {$level < $macro_tap_levels} {incr level} {
+    set driver [net_driver $upper]
+    if {$driver == "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+  }
   set index [dict size $macro_nets]
   set buffer [odb::dbInst_create $block_db $macro_buffer_master clkbuf_macro_$index]
   set buffer_net [odb::dbNet_create $block_db clknet_macro_$index]
