@@ -371,11 +371,12 @@ check-top-clocks: $(TOP)/eco.odb
 	  --periods clk_core=714 clk_fab=1000
 
 # Hold buffers of the top by path class and by the clock tree branches that
-# launch and capture them, at the fast corner, on the ECO stage's database and
-# with its constraints.
+# launch and capture them, at the fast corner, on the ECO stage's database.
+# The flow mode's constraints time the scan and the functional paths alike,
+# as the tree stage's hold repair does.
 HOLD_CLASSES := $(TOP)/hold_classes
 HOLD_STAGE ?= eco
-HOLD_SDC ?= $(TOP_ECO_SDC)
+HOLD_SDC ?= $(TOP_SDC)
 check-top-hold-classes: $(TOP)/$(HOLD_STAGE).odb
 	@mkdir -p $(HOLD_CLASSES)
 	$(top_env) CORNERS=ff SDC_FILE=$(HOLD_SDC) HOLD_STAGE=$(HOLD_STAGE) HOLD_OUT=$(HOLD_CLASSES) \
