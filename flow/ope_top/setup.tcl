@@ -7,7 +7,9 @@ set macro_halo {1.08 0.54}
 set tap_distance 25
 set place_density 0.60
 set max_fanout 24
-set setup_repair_margin 0.0
+# Placement repair aims 5 ps past zero. Aiming at zero it stalled 0.7 ps
+# short at the staging clock gate's enable.
+set setup_repair_margin 5.0
 set repin_after_placement 0
 
 # The FIFO slices are kept through timing-driven placement, which otherwise
