@@ -6,7 +6,10 @@ requirements and the plan, and again later by reading the plan and the
 requirements. Each row below is a failing case that held for the plan, with
 the change that answers it and the test or run that covers it. Rows D1 to D10
 come from the first round, D11 to D13 from the second, and D14 to D21 from a
-review of the changed scan, power and floorplan sections at closure.
+review of the changed scan, power and floorplan sections at closure. Rows
+D22 to D27 come from a review of the changed clocking, scan and power
+sections of release 1.1 by a reviewer who had only the requirements and the
+changed plan.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +208,57 @@ review of the changed scan, power and floorplan sections at closure.
      - Power is reported for the top and the partitions apart, from the bench
        runs on the final netlists.
      - ``make power-figures``
+   * - D22
+     - Repairing hold at the top on the tree, with estimated wires, could pad
+       the stream inputs by up to the 61 ps that the global routes once read
+       short, more than their setup budget at SS carries once routing
+       needs less.
+     - high
+     - Not borne out as stated. The tree stage repaired hold before this
+       release too, and global routes still repair none. The repair now pads
+       only the ends that miss, and the stream inputs meet setup after
+       routing. The plan names the stages.
+     - run T30 (ECO stage setup +30.0 ps at SS) and the sign-off slack
+       items of every mode (Release 1.1 runs, sign-off record)
+   * - D23
+     - The top's clock skew reads about 90 ps at SS against 71.4 ps, and the
+       plan states the miss with no fix or listing. Its measure also charges
+       the derates on the shared trunk, which a launch and capture pair does
+       not see.
+     - high
+     - The plan states the project's measure exactly and that the miss stays
+       listed in the pending list with its figure. The run record gives the
+       arithmetic that puts the bound out of reach at SS with this measure.
+     - ``make check-top-clocks``; pending row of the top's skew
+   * - D24
+     - The ECO round aims 1 ps of hold in the functional mode only, so ends
+       of the shift or capture mode repaired to a fraction of a picosecond
+       could read below zero at sign-off.
+     - medium
+     - The earlier repairs run in the flow mode, which times scan and
+       functional paths together, and sign-off reads hold in each mode. A
+       miss there is answered by an ECO in that mode.
+     - sign-off slack items hold in func, shift and capture at FF
+   * - D25
+     - The plan's reason for the stream inputs' hold buffers (derates and
+       uncertainty) does not fit a port path, whose launch no tree clocks.
+     - low
+     - The plan gives the minimum input delay (0 from the mean arrival of the
+       ``clk_fab`` registers) and the row flops' late-derated latency.
+     - ``make check-top-hold-classes`` (branch pairs of the stream inputs)
+   * - D26
+     - The row order of the top's restitch does not say that a chain still
+       never ends on a synchronizer's first stage, nor what a clock group is.
+     - low
+     - The restitch orders chains through the same procedure as the first
+       stitch, which moves such an end flop, and the plan defines the group.
+     - ``make scan-top``; sign-off structure and scan checks
+   * - D27
+     - Fifteen edge straps and 9.7 um of M6 cannot both hold with straps at
+       an 8.704 um pitch.
+     - low
+     - Both hold: the pins start 1.08 um inside the partition edge, so a
+       strap that falls just outside them feeds none, and one of the sixteen
+       edge and net pairs already had a strap within 2 um. The plan says so.
+     - floorplan log line ``edge straps: 15 on M7``; IR stand-in
+       (Release 1.1 runs)

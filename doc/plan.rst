@@ -272,14 +272,33 @@ Clocking
   partition), so that it stands at the level of the leaves.
 * Hold is repaired with a 10 ps margin in the partition, for the few
   picoseconds by which flat timing reads hold inside it worse, and with none at
-  the top, where a margin under 5% derates on a tree of over 300 ps asked for
-  buffers at over 11,000 endpoints. The top repairs hold only on the extracted
-  routed layout, because on global routes its fast corner read hold up to
-  61 ps short and left the stream inputs with far more hold buffers than their
-  setup could carry.
+  the top. The top repairs hold on the tree and on the extracted routed
+  layout, never on global routes, where its fast corner read hold up to 61 ps
+  short. Each of these repairs pads only the ends that miss its margin. Padded
+  by default, ends that already met hold narrowly took a buffer each: one
+  routed round put in 3,175 buffers for a single end that missed.
+* Measured at FF without derates, every gated branch of the top lies within
+  about 16 ps of the root's registers. The top's hold buffers pay for the
+  derates on the part of the tree that launch and capture do not share, and
+  for the 8 ps hold uncertainty, on paths with little logic. Most lie on the
+  stream inputs into the input FIFO's rows. Their minimum input delay is 0
+  from the mean clock arrival of the ``clk_fab`` registers, while each row
+  flop captures on its own late-derated latency of about 150 to 200 ps at FF,
+  so a port wire and its input buffer alone do not meet hold. The rest lie
+  between the drain links' rows and their head registers.
+* The project's clock check takes the earliest early-derated and the latest
+  late-derated latency of all sinks, with each partition's insertion delay
+  from its view and no credit for a shared trunk, against a tenth of the
+  period. The partition's own sinks span about 40 ps in its slow view, and
+  the derates add a tenth of a latency of about 500 ps at SS, so the top
+  misses that bound at SS and stays listed in the pending list (Release 1.1
+  runs). Sign-off's own skew check at the port registers is separate.
 * The routed top gets one more round of repair against the functional mode,
-  aiming 10 ps beyond the flow's extraction, which reads a few picoseconds
-  more slack than sign-off's.
+  aiming 10 ps of setup and 1 ps of hold beyond the flow's extraction, which
+  reads a few picoseconds more setup slack than sign-off's and up to 0.5 ps
+  more hold slack. The earlier repairs run in the flow mode, which leaves
+  ``scan_en`` free and so times the scan and functional paths of all modes
+  together; sign-off reads hold in each mode.
 
 Scan plan
 ---------
@@ -288,11 +307,16 @@ Scan plan
   first global placement, with chains by clock domain and never mixed. Within
   each half of a chain's strip the flops behind one clock gate stay together,
   because scan neighbours on different gated branches need hold buffers.
-* The partition's chains are taken apart again for the timing-driven
+* The chains of both levels are taken apart again for the timing-driven
   placement and stitched anew in the order of the final places, so that no
-  scan wire draws a bank register out of its pipeline channel. The top keeps
-  its chains from the first placement, because the later stitch cost it
-  176 ps of setup at global route (Closure runs).
+  scan wire draws a register out of its place. No placement follows this
+  restitch, so at the top each clock group (the flops on one clock net
+  before the tree, behind one gate or on the root) is taken in rows of
+  4.32 um (16 placement rows), east and west in turn. The restitch keeps the
+  rule on chain ends below. Ordered by height alone, the
+  restitched top had four times the east-west scan wire in the band under
+  the partitions, where the result buses run, and lost 176 ps at global route
+  (Release 1.1 runs). The partition keeps the order by height.
 * Each partition has eight chains on its own ports (``scan_in``,
   ``scan_out`` bits 0 to 7), about 1,660 flops each at two lanes. The top
   passes them to chains 8 p to 8 p + 7 of its ports and adds six chains on
@@ -319,6 +343,18 @@ Power plan
   layers. With 1.6 um straps at 6.4 um the mesh alone took 14 to 21 mV at the
   worst points of the top in the sign-off command's model, more than the
   top's share (Closure runs). M7 straps are 0.544 um at an 8.704 um pitch.
+* Where the nearest M7 strap of a net over a partition's M6 pins stands more
+  than 2 um inside the ends of the pins, one strap of that net is added over
+  the ends, clear of the regular straps. The regular straps fall at another
+  place on each partition, because the partition pitch is no multiple of
+  their 8.704 um pitch, and a strap just outside the pins, which start 1.08 um
+  inside the partition edge, feeds none of them. Fifteen of the sixteen edge
+  and net pairs needed one, where the outer bank columns drew their current
+  along 5.0 to 9.7 um of M6 from the edge.
+* The project's IR estimate places each partition's current where its own
+  layout draws it, at the crossings of its M5 straps with its M6 pins, takes
+  the sign-off command's resistance for M8 and M9, and states the drop
+  against 0.63 V at 1.25 times full load.
 * A 16 um bump lands on every strap of its net that passes under it, and
   each such strap is fed along the whole 16 um. The IR models of the project
   take ten feed points a strap.

@@ -409,3 +409,135 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 134,055 um2, 64%
      - Sign-off, release 1.0
+   * - P13
+     - 1f383c8
+     - ope_part
+     - routed
+     - +21.1
+     - 0
+     - +29.3
+     - 123
+     - 0
+     - 14,030 um2, 57%
+     - Release 1.1 runs; sign-off of P13 failed its die goal (25,222 um2)
+   * - T22
+     - 1f383c8
+     - ope_top
+     - routed, ECO
+     - -33.6
+     - -5,161
+     - +21.2
+     - 3,897
+     - 0
+     - 134,785 um2, 64%
+     - Release 1.1 runs
+   * - T23
+     - 1f383c8, wider late nets (dropped)
+     - ope_top
+     - routed, ECO
+     - -77.1
+     - -18,713
+     - +18.7
+     - 3,897
+     - 0
+     - 134,949 um2, 64%
+     - Release 1.1 runs
+   * - T24
+     - 7c039d6, ECO hold margin 2 ps
+     - ope_top
+     - routed, ECO
+     - +11.7
+     - 0
+     - +17.5
+     - 671
+     - 0
+     - not kept
+     - Release 1.1 runs
+   * - T25
+     - 7c039d6, ECO hold margin 0.5 ps
+     - ope_top
+     - routed, ECO
+     - +11.7
+     - 0
+     - +17.5
+     - 671
+     - 0
+     - not kept
+     - Release 1.1 runs
+   * - T26
+     - 7c039d6, routed repair pads missed ends only, ECO hold 1 ps
+     - ope_top
+     - routed, ECO
+     - +11.6
+     - 0
+     - +15.1
+     - 671
+     - 0
+     - 133,727 um2, 63%
+     - Release 1.1 runs
+   * - T27
+     - 7c039d6, both repairs pad missed ends only
+     - ope_top
+     - routed, ECO
+     - +11.3
+     - 0
+     - +14.3
+     - not kept
+     - 0
+     - not kept
+     - Release 1.1 runs
+   * - P14
+     - b027357
+     - ope_part
+     - routed
+     - +16.8
+     - 0
+     - +30.0
+     - not kept
+     - 0
+     - 14,028 um2, 58%
+     - Release 1.1 runs (own skew 81.0 ps at SS)
+   * - T28
+     - b027357
+     - ope_top
+     - routed, ECO
+     - +21.4
+     - 0
+     - +15.4
+     - not kept
+     - 0
+     - 131,869 um2, 63%
+     - Release 1.1 runs
+   * - P15
+     - f740dc3
+     - ope_part
+     - routed
+     - +21.1
+     - 0
+     - +29.4
+     - 139
+     - 0
+     - 14,026 um2, 58%
+     - Release 1.1 runs; sign-off record
+   * - T29
+     - f740dc3
+     - ope_top
+     - routed, ECO
+     - +12.8
+     - 0
+     - +11.9
+     - not kept
+     - 0
+     - 131,769 um2, 63%
+     - Release 1.1 runs (placement -0.7 ps)
+   * - T30
+     - 98a8984
+     - ope_top
+     - routed, ECO
+     - +30.0
+     - 0
+     - +16.0
+     - 662
+     - 0
+     - 132,016 um2, 63%
+     - Release 1.1 runs; sign-off record
