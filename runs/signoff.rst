@@ -8,6 +8,89 @@ earlier passes follow below as they were recorded. The lines are copied from the
 command's summaries, and the main figures of each level stand in
 ``runs/signoff.csv``, which ``signoff run --record`` writes.
 
+Release 1.1 candidate (commit 98a8984)
+--------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` (recording run) on the layouts of runs P15
+and T30 at commit 98a8984, started at 23:50 UTC.
+
+Partition, ``signoff run signoff/ope_part.toml --record -j 8``, 23 minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  grid         7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  crossings    4 of 4 items passed, 111 s
+    PASS  equiv        6 of 6 items passed, 120 s
+    PASS  lvs          7 of 7 items passed, 314 s
+    PASS  coverage     3 of 3 items passed, 481 s
+    PASS  macros       7 of 7 items passed, 593 s
+    PASS  parasitics   3 of 3 items passed, 634 s
+    PASS  electrical   19 of 19 items passed, 635 s
+    PASS  slack        54 of 54 items passed, 637 s
+    PASS  corners      14 of 14 items passed, 637 s
+    PASS  rtl          6 of 6 items passed, 697 s
+    PASS  bench        15 of 15 items passed, 891 s
+    PASS  drc          3 of 3 items passed, 1166 s
+    PASS  routing      6 of 6 items passed, 1199 s
+    PASS  gatesim      24 of 24 items passed, 1233 s
+    PASS  power        3 of 3 items passed, 1252 s
+    PASS  exceptions   3 of 3 items passed, 1355 s
+    PASS  clocks       15 of 15 items passed, 1355 s
+    PASS  constrained  26 of 26 items passed, 1356 s
+    PASS  sdc          29 of 29 items passed, 1356 s
+    PASS  ir           2 of 2 items passed, 1364 s
+    PASS  mutants      2 of 2 items passed, 1381 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ope_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +25.1 ps at SS (func and capture, ``res_ready`` into the drain's
+result register) and hold +11.7 ps at FF, every mode met. The deck check ran
+on 51 of the die's 255 windows with no marker outside the 11 rules that stock
+blocks break (45,376 such markers). The mutant check caught 26 of 30, with
+the survivors of run P11 (12, 21, 24 and 29), and 20 of 20 in control logic.
+The IR check read 1.84 mV (0.26%) on VDD and 3.94 mV (0.56%) on VSS, at the
+SRAMs' clock buffers. Power at the sign-off workload is 111.8 mW. The run of
+P13 before it, on the outline that synthesis under the mode file gave,
+passed every check but the die goal (25,222 um2 against 24,900 um2).
+
+The top's run in the same call stopped after 70 minutes when the disk ran
+full (``OSError: [Errno 28] No space left on device`` in its power check),
+with these checks passed::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  structure    6 of 6 items passed, 82 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  bench        16 of 16 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 163 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 243 s
+    PASS  rtl          6 of 6 items passed, 254 s
+    PASS  gatesim      24 of 24 items passed, 707 s
+    PASS  mutants      2 of 2 items passed, 808 s
+    PASS  lvs          7 of 7 items passed, 2048 s
+    PASS  grid         7 of 7 items passed, 2640 s
+    PASS  drc          3 of 3 items passed, 2867 s
+
+The top's remaining checks were then run apart with ``--only`` (below). The
+own checks of the call that had finished passed: the routed and cell checks
+of both levels, the partition's clock check (69.7 ps at SS, 50.6 ps at FF),
+the scan shift simulation through every chain (8 chains in 487 s at the
+partition, 40 in 2,648 s at the top, on the restitched order) and the
+four-state checks. The top's clock check stays open on its listed row
+(103.4 ps at SS, 74.4 ps at FF).
+
 Release 1.0 (commit ab59d16)
 ----------------------------
 
