@@ -51,10 +51,11 @@ set groute_hold_repair 0
 
 # Hold repair pads only the ends that miss its margin. Padding the ends that
 # met hold narrowly took 3,175 buffers in one routed round for a single end
-# that missed. The routed top's last round aims 10 ps of setup and 1 ps of
-# hold past the flow's extraction, which read 2 to 3 ps more slack than
-# sign-off's on the stream inputs and 0.5 ps more hold at the staging SRAMs'
-# data inputs.
+# that missed. The routed top's last round aims 10 ps of setup and 3 ps of
+# hold past the flow's extraction: at the staging SRAMs' address inputs the
+# flow read at least +1.0 ps of hold where flat timing on sign-off's
+# parasitics read -0.5 ps (run T30), and on the stream inputs the flow reads
+# 2 to 3 ps more setup slack than sign-off.
 set hold_missed_only 1
 set eco_setup_margin 10.0
-set eco_hold_margin 1.0
+set eco_hold_margin 3.0
