@@ -235,10 +235,13 @@ changed plan.
        of the shift or capture mode repaired to a fraction of a picosecond
        could read below zero at sign-off.
      - medium
-     - The earlier repairs run in the flow mode, which times scan and
-       functional paths together, and sign-off reads hold in each mode. A
-       miss there is answered by an ECO in that mode.
-     - sign-off slack items hold in func, shift and capture at FF
+     - Borne out in kind. Flat timing on sign-off's parasitics read hold at
+       -0.5 ps in every mode at FF on run T30, at a staging SRAM's address
+       input that the flow's extraction read at +1.0 ps or more. The ECO
+       round now aims 3 ps of hold (run T31). The earlier repairs run in the
+       flow mode, which times scan and functional paths together.
+     - ``make flat-timing`` on runs T30 and T31; sign-off slack items
+       hold in func, shift and capture at FF
    * - D25
      - The plan's reason for the stream inputs' hold buffers (derates and
        uncertainty) does not fit a port path, whose launch no tree clocks.

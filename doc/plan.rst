@@ -294,9 +294,9 @@ Clocking
   misses that bound at SS and stays listed in the pending list (Release 1.1
   runs). Sign-off's own skew check at the port registers is separate.
 * The routed top gets one more round of repair against the functional mode,
-  aiming 10 ps of setup and 1 ps of hold beyond the flow's extraction, which
-  reads a few picoseconds more setup slack than sign-off's and up to 0.5 ps
-  more hold slack. The earlier repairs run in the flow mode, which leaves
+  aiming 10 ps of setup and 3 ps of hold beyond the flow's extraction, which
+  reads a few picoseconds more setup slack than sign-off's and, at the
+  staging SRAMs' address inputs, 1.5 ps more hold slack (run T30). The earlier repairs run in the flow mode, which leaves
   ``scan_en`` free and so times the scan and functional paths of all modes
   together; sign-off reads hold in each mode.
 

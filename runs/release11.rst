@@ -5,8 +5,8 @@ These runs rebuild both levels from synthesis with the mode file read, then
 rework the top's hold repair, scan restitch, clock tree and power grid. The
 RTL is that of release 1.0 (c7aacb7), and the testbench is unchanged. Every
 run below was made at eight threads unless stated, and runs of one flow gave
-the same databases at two, four, eight and twelve threads. Run P15 and T30 are
-the layouts of release 1.1.
+the same databases at two, four, eight and twelve threads. Runs P15 and T31
+are the layouts of release 1.1.
 
 Synthesis reads the mode file (runs P13 and T22)
 -------------------------------------------------
@@ -69,8 +69,8 @@ T23 gave long late nets wider wires on the global routes and lost more
 stage), so it was dropped. The next runs close the top through the scan
 restitch below.
 
-Restitch in rows and hold repair at the top (runs T24 to T30)
--------------------------------------------------------------
+Restitch in rows and hold repair at the top (runs T24 to T31)
+--------------------------------------------------------------
 
 Run T24 takes the restitch in rows of the section "Scan restitch after
 placement at the top" below onto the netlists of T22. Its global route read
@@ -126,6 +126,14 @@ hold at FF), but its placement missed setup by 0.7 ps at the staging clock
 gate's enable, where the placement's repair stalled. Run T30 has that repair
 aim 5 ps past zero, and its placement reads +30.0 ps.
 
+Flat timing on the sign-off command's parasitics of T30 (``make
+flat-timing``) read hold at -0.5 ps in every mode at FF, at a staging SRAM's
+address input (``port_address_q[60]`` into ``gen_sram[3]``'s ``addr_in[4]``),
+where the flow's extraction had read at least +1.0 ps. The ECO round of run
+T31 aims 3 ps of hold instead of 1 ps. It found 92 ends under the margin and
+put in 105 hold buffers, and reads +29.8 ps of setup at SS and +3.2 ps of
+hold at FF. The tree and the placement are those of T30.
+
 Clock tree and skew
 -------------------
 
@@ -178,7 +186,8 @@ clk_core skew FF                            83.7 ps               74.4 ps
 Partition clk_core skew SS / FF             69.7 / 46.7 ps (P11)  69.7 / 50.6 ps (P15)
 ==========================================  ====================  ====================
 
-The skew at SS and FF stays listed in ``signoff/pending`` with T30's figures.
+The skew at SS and FF stays listed in ``signoff/pending`` with the figures of
+T30, whose tree T31 keeps.
 The three trials of release 1.0 (C2 to C4, Closure runs) tightened the tree's
 own balance. In this release the spread fell with the placement of T30 and
 the partition's SRAM buffers, and the arithmetic above shows that no balance
@@ -197,23 +206,74 @@ edge.
 Hold buffers by class, before and after
 ---------------------------------------
 
-``make check-top-hold-classes`` on T20 and T30, flow mode at FF:
+``make check-top-hold-classes`` on T20, T30 and T31, flow mode at FF:
 
-=========================================  ==========  ==========
-Hold buffers                               T20         T30
-=========================================  ==========  ==========
-Stream inputs into the input FIFO's rows   3,758       2,569
-Drain links' rows and head registers       8,717       318
-Scan inputs                                893         194
-Other                                      665         66
-All                                        14,033      3,147
-=========================================  ==========  ==========
+=========================================  ==========  ==========  ==========
+Hold buffers                               T20         T30         T31
+=========================================  ==========  ==========  ==========
+Stream inputs into the input FIFO's rows   3,758       2,569       2,575
+Drain links' rows and head registers       8,717       318         380
+Scan inputs                                893         194         208
+Other                                      665         66          69
+All                                        14,033      3,147       3,232
+=========================================  ==========  ==========  ==========
 
 The stream inputs keep most of the rest. Their minimum input delay is 0 from
 the mean arrival of the ``clk_fab`` registers, and each row flop captures on
 its own late-derated latency, so a port wire and its input buffer alone do
 not meet hold there. Hold buffers are counted as instances named ``hold*`` in
 the ECO stage's DEF.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+===========================================  ========================  ========================
+Figure                                       1.0 (P11, T20)            1.1 (P15, T31)
+===========================================  ========================  ========================
+Top placed cells                             139,838                   115,019
+Top hold buffers                             14,033                    3,232
+Top cell and macro area, utilization         134,055 um2, 64%          132,023 um2, 63%
+Top global route overflow                    2,896 tracks              662 tracks
+clk_core insertion, SS (derated)             397.7 to 529.0 ps         400.6 to 516.6 ps
+clk_core skew, SS / FF (derated)             122.1 / 83.7 ps           103.4 / 74.4 ps
+Top setup SS / hold FF, ECO stage            +10.7 / +8.2 ps           +29.8 / +3.2 ps
+Top cell power, full load / idle (TT)        58.107 / 32.149 mW        56.623 / 31.873 mW (T30)
+Engine power, full load; idle; quarter       314.262 mW; 10.45%;       318.077 mW; 10.25%;
+                                             33.84%                    33.73% (T30)
+Partition placed cells, hold buffers         74,725, 1,741             75,973, 1,269
+Partition die, utilization                   24,798 um2, 57.5%         24,798 um2, 58.2%
+Partition setup SS / hold FF, sign-off       +19.8 / +12.0 ps          +25.1 / +11.7 ps
+Partition clk_core skew SS / FF              69.7 / 46.7 ps            69.7 / 50.6 ps
+IR stand-in, top (VDD / VSS of 0.63 V)       2.113 / 2.054% (T20, as   1.678 / 1.638% (T30)
+                                             the stand-in now reads)
+IR stand-in, partition                       0.542 / 0.457%            0.554 / 1.065% (P15)
+IR stand-in, both levels                     2.655 / 2.512%            2.232 / 2.703% (T30)
+===========================================  ========================  ========================
+
+Power figures are ``make power-figures`` with the sign-off command's TT
+parasitics and the power bench's activity on the final netlists of P15 and
+T30 (the 105 hold buffers of T31 were not measured). The top's own cells
+draw 2.6% less at full load, and the engine 1.2% more, because the
+partition's netlist is larger. No SRAM is enabled while idle. The top's
+hold buffers are under a third of T20's (4,678) at 3,232.
+
+The partition's IR stand-in reads 6.71 mV (1.065%) on VSS at P15, over its
+1% share, at the SRAMs' clock buffer ``clkbuf_macro_5``. The sign-off
+command's IR check reads the same point at 3.94 mV (0.56%) and passes. The
+buffer's own power is that of P11, where the worst VSS point read 2.88 mV;
+the cause of the higher local drop was not found in this release, and the
+check stays failed in ``make ir-estimate-final``. The top's stand-in was run
+apart on the partition's map and reads within its 2% share.
+
+Not run or not met in this release:
+
+* The whole sign-off run of the top on T30 stopped on a full disk after
+  twelve checks had passed, and its other checks were run apart on T30 and
+  T31 (sign-off record). No whole run of the top was made on T31, and the
+  release run of 1.1 on a clean checkout has not been made.
+* The partition's IR stand-in over its share (above).
+* The top's clock skew by the project's check (section "Clock tree and
+  skew"), listed.
 
 Scan restitch after placement at the top
 ----------------------------------------
@@ -330,7 +390,7 @@ Open points
   and sign-off were not run, and the partition was not rebuilt.
 * Hold on the scan paths was not checked beyond the global route's figures,
   and no shift simulation was run on the new order. Both were done later on
-  the netlists of release 1.1 (runs T24 to T30 and the sign-off record). The floorplan check
+  the netlists of release 1.1 (runs T24 to T31 and the sign-off record). The floorplan check
   traced all eight chains (35,216 of 35,216 flops).
 
 Hold buffers of run T20 by class
