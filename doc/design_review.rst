@@ -218,7 +218,7 @@ changed plan.
        release too, and global routes still repair none. The repair now pads
        only the ends that miss, and the stream inputs meet setup after
        routing. The plan names the stages.
-     - run T30 (ECO stage setup +30.0 ps at SS) and the sign-off slack
+     - run T31 (ECO stage setup +29.8 ps at SS) and the sign-off slack
        items of every mode (Release 1.1 runs, sign-off record)
    * - D23
      - The top's clock skew reads about 90 ps at SS against 71.4 ps, and the

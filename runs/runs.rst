@@ -541,3 +541,14 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 132,016 um2, 63%
      - Release 1.1 runs; sign-off record
+   * - T31
+     - 29f3193
+     - ope_top
+     - routed, ECO
+     - +29.8
+     - 0
+     - +16.0
+     - 662
+     - 0
+     - 132,023 um2, 63%
+     - Release 1.1 runs; sign-off record
