@@ -79,16 +79,15 @@ synchronized pointer qualifies, and the engine's own constraints bound those
 paths to 714 ps.
 
 Both clocks enter at the south centre. The insertion delay of the rising edge
-at SS on the routed top, from the ECO stage's clock report (run T20), is the
-following. The figures carry the 5% early and late derates, and the earliest
-``clk_core`` sinks are the partitions' clock pins with the insertion delay of
-their timing views.
+at SS on the routed top, from the ECO stage's clock report (run T30), is the
+following. The figures carry the 5% early and late derates, and a
+partition's clock pin counts with the insertion delay of its timing view.
 
 ==========  ==============  ==============  ==========
 Clock       Earliest        Latest          Skew
 ==========  ==============  ==============  ==========
-clk_core    397.7 ps        511.6 ps        114.0 ps
-clk_fab     277.9 ps        346.9 ps        69.0 ps
+clk_core    400.6 ps        500.3 ps        99.6 ps
+clk_fab     278.7 ps        350.4 ps        71.7 ps
 ==========  ==============  ==============  ==========
 
 Port budgets are given against the clock as it reaches the engine's registers.
@@ -232,47 +231,41 @@ between the levels because their drops add.
 - Each partition has its own M5 and M6 mesh, with its supply pins on M6.
 
 ===========  ===============  ============================  ==================================
-Level        Share            Sign-off IR check             Project estimate, 1.25 x full load
+Level        Share            Sign-off IR check             Project stand-in, 1.25 x full load
 ===========  ===============  ============================  ==================================
-ope_part     1% (6.3 mV)      0.26% (1.84 mV) at the        0.542% VDD, 0.457% VSS
-                              sign-off workload (run P11)   (3.41 and 2.88 mV)
-ope_top      2% (12.6 mV)     3.38% VDD, 3.24% VSS with     1.054% VDD, 1.118% VSS
-                              each partition's current at   (6.64 and 7.05 mV)
+ope_part     1% (6.3 mV)      0.56% (3.94 mV) at the        0.554% VDD, 1.065% VSS
+                              sign-off workload (run P15)   (3.49 and 6.71 mV), run P15
+ope_top      2% (12.6 mV)     3.38% VDD, 3.24% VSS with     1.678% VDD, 1.638% VSS
+                              each partition's current at   (10.57 and 10.32 mV), run T30
                               its pin centres (run T20)
-engine       3% (18.9 mV)     not judged by the command     1.596% VDD, 1.576% VSS
+engine       3% (18.9 mV)     not judged by the command     2.232% VDD, 2.703% VSS
 ===========  ===============  ============================  ==================================
 
-The estimate is ``make ir-estimate-final`` on runs P11 and T20, with each
-cell at its full-load power from the figures below, times 1.25, at SS
-(0.63 V). The sign-off IR check feeds each partition's current into the
-top's grid at the centres of the partition's pin stripes, a line down the
-middle of each partition, while the layout feeds those pins over the
-partition's area. Its reading at the top is therefore not taken as the
-top's drop, and the estimate stands in for it.
-
-A probe of run T20 outside the flow placed each partition's current where
-its own layout draws it, with the command's layer resistances and feed
-points, and read the top at 1.72% on VDD and 1.58% on VSS of 0.7 V at
-1.25 times full load. The same inputs with the current at the pin centres
-read 3.54% and 3.41%. Against 0.63 V with the same power the probe's VDD
-figure would be about 2.1%, over the top's share, with both levels together
-at about 2.7%. Its worst points lie at the outer bank columns of the
-partitions, where the first M7 strap of a net stands 5 to 7.6 um inside the
-partition's edge. Integration should keep the bump map above and expect
-little margin at the top.
+The stand-in is ``make ir-estimate-final``, with each cell at its full-load
+power times 1.25 at 0.63 V. Each partition's current enters the top's grid
+at the crossings of its own M5 straps with its M6 pins, binned from its
+placement, and M8 and M9 take the sign-off command's resistance. The sign-off
+IR check feeds each partition's current at the centres of its pin stripes,
+a line down the middle of each partition, which the layout does not, so its
+reading at the top is not taken as the top's drop. The top's grid has one
+M7 strap of each net over the ends of the partitions' M6 pins at 15 of the
+16 edge and net pairs, which took the top's stand-in from 2.11% to 1.67% on
+the layout of release 1.0. The partition's stand-in reads over its share on
+VSS at one SRAM clock buffer (``clkbuf_macro_5``), and the engine keeps
+0.3% of margin on VSS. Integration should keep the bump map above.
 
 Standard-cell power at TT, from the gate-level runs ``full_load``, ``idle``
 and ``quarter`` of the bench on both final netlists with the sign-off runs'
-typical parasitics (``make power-figures``, runs P11 and T20), is the
+typical parasitics (``make power-figures``, runs P15 and T30), is the
 following. The SRAMs are not included. At full load they add 152 mW by the
 figures above (32 bank and 8 staging SRAMs).
 
 ============  ============  ===============  ==========
 State         Engine        Share of full    Limit
 ============  ============  ===============  ==========
-full load     314.3 mW      100%
-idle          32.8 mW       10.45%           15%
-quarter       106.3 mW      33.84%           45%
+full load     318.1 mW      100%
+idle          32.6 mW       10.25%           15%
+quarter       107.3 mW      33.73%           45%
 ============  ============  ===============  ==========
 
 No SRAM enable rose in the idle window.
@@ -375,21 +368,21 @@ from the committed file, or an SRAM cell that is not an empty black box.
 What is open
 ------------
 
-- Sign-off. The partition is signed off: the release run of 1.0 (commit
-  ab59d16) gave SIGNOFF PASS with 29 checks passed. The top is not signed
-  off: the same release run failed on the IR check alone, 29 checks
-  passed, since a release run counts the check's listed ``tool:`` row as
-  failed; the whole run on the same layout (run T20) gave SIGNOFF OPEN, 28
-  checks passed, with only the IR check open on that row.
-- IR drop. The sign-off command's IR check places each partition's current
-  on the partition's centre line, which the layout does not, and it stays
-  open in ``signoff/pending`` as a ``tool:`` row (3.38% and 3.24% on run
-  T20). The project's estimate reads the top at 1.054% and 1.118% and the
-  engine at 1.60% and 1.58%. The probe with the current as drawn reads the
-  top at 1.72% and 1.58% of 0.7 V, which leaves little margin.
-- Clock skew. ``clk_core`` skew at the top after the ECO stage is 122.1 ps at
-  SS and 83.7 ps at FF with derates, over the 71.4 ps that the project's clock
-  check allows. Setup and hold are met in every mode, also flat.
+- Sign-off. The partition is signed off in release 1.0 (release run,
+  SIGNOFF PASS with 29 checks passed), and its 1.1 layout (run P15) passed
+  a whole recording run with 28 checks. The top is not signed off: the
+  release run of 1.0 failed on the IR check alone, on its ``tool:`` row, and
+  release 1.1's top (run T31) has had no whole run yet.
+- IR drop. The sign-off command's IR check at the top stays open in
+  ``signoff/pending`` as a ``tool:`` row. The stand-in reads the top within
+  its share, and the partition over its share on VSS at one SRAM clock
+  buffer (1.065%).
+- Clock skew. ``clk_core`` skew at the top after the ECO stage is 103.4 ps at
+  SS and 74.4 ps at FF with derates (run T30), over the 71.4 ps that the
+  project's clock check allows. That check charges the derates on the whole
+  latency, shared trunk included, and the partition's own sinks alone read
+  about 84 ps at SS by it, so the bound is out of reach at SS on this
+  floorplan (Release 1.1 runs). Setup and hold are met in every mode.
 - The top is 1.83 times as wide as high, against about 2 in the
   specification.
 - DRC was run by the sign-off command on the windows that it draws, not on
@@ -398,10 +391,6 @@ What is open
   edge) and about 600 of the top's 2,205 in two.
 - The SRAM timing views are typical only, so slacks through the SRAMs stay
   estimates until the real memories' views replace them.
-- Synthesis reads the constraints of each level without the mode file that
-  they source, which its SDC reader is not given the folder of (a warning
-  in the synthesis log of both levels). Synthesis therefore runs without
-  the case analysis of ``scan_mode`` and without the 5% and 10% timing
-  derates; the layout stages read the whole constraints and close timing
-  with them. The netlists were not rebuilt with the folder given, since
-  that would reopen the closed layouts.
+- The top's whole sign-off run of release 1.1 stopped on a full disk after
+  twelve checks passed; its other checks were run apart (sign-off record).
+  The release run of 1.1 on a clean checkout has not been made.
