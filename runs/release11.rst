@@ -237,6 +237,8 @@ Top global route overflow                    2,896 tracks              662 track
 clk_core insertion, SS (derated)             397.7 to 529.0 ps         400.6 to 516.6 ps
 clk_core skew, SS / FF (derated)             122.1 / 83.7 ps           103.4 / 74.4 ps
 Top setup SS / hold FF, ECO stage            +10.7 / +8.2 ps           +29.8 / +3.2 ps
+Top setup SS / hold FF, sign-off             +9.6 / +8.2 ps            +15.0 / +0.2 ps
+Flat setup SS / hold FF                      +9.7 / +8.2 ps            +10.1 / +0.4 ps
 Top cell power, full load / idle (TT)        58.107 / 32.149 mW        56.623 / 31.873 mW (T30)
 Engine power, full load; idle; quarter       314.262 mW; 10.45%;       318.077 mW; 10.25%;
                                              33.84%                    33.73% (T30)

@@ -83,8 +83,34 @@ with these checks passed::
     PASS  grid         7 of 7 items passed, 2640 s
     PASS  drc          3 of 3 items passed, 2867 s
 
-The top's remaining checks were then run apart with ``--only`` (below). The
-own checks of the call that had finished passed: the routed and cell checks
+The top's remaining checks were then run apart with ``--only``. On T30
+``signoff run signoff/ope_top.toml --only ... -j 8`` passed the lock (3 of 3)
+and placement (4 of 4) checks, and ``make flat-timing`` on its parasitics read
+hold at -0.5 ps in every mode at FF at a staging SRAM's address input, so the
+run was stopped and the ECO round changed (run T31). On T31, ``make
+flat-timing`` on the command's parasitics reads, for the func, shift and
+capture modes::
+
+    PASS flat func ss setup: 25.7 ps
+    PASS flat func ff hold: 0.4 ps
+    PASS flat shift ss setup: 278.2 ps
+    PASS flat shift ff hold: 0.4 ps
+    PASS flat capture ss setup: 10.1 ps
+    PASS flat capture ss hold: 17.3 ps
+    PASS flat capture ff hold: 0.4 ps
+
+On T31, ``signoff run signoff/ope_top.toml --only parasitics,slack,electrical,corners -j 8``, 52 minutes::
+
+    PASS  parasitics   3 of 3 items passed, 3115 s
+    PASS  electrical   19 of 19 items passed, 3116 s
+    PASS  slack        57 of 57 items passed, 3120 s
+    PASS  corners      14 of 14 items passed, 3120 s
+    SIGNOFF PARTIAL ope_top (not signed off): 4 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, 
+
+Setup is +15.0 ps at SS (capture mode; func +36.6 ps, shift +288.5 ps) and
+hold +0.2 ps at FF in every mode; every one of the 57 slack items passed.
+
+The own checks of the call that had finished passed: the routed and cell checks
 of both levels, the partition's clock check (69.7 ps at SS, 50.6 ps at FF),
 the scan shift simulation through every chain (8 chains in 487 s at the
 partition, 40 in 2,648 s at the top, on the restitched order) and the
