@@ -61,57 +61,116 @@ done
 "$gatesyn" ref "${ref_args[@]}" "${rtl_files[@]}" > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; fail "reference not written"; }
 
-# NETLIST COPY
-if ((${#removed[@]})); then
-  port_args=()
+# NETLIST COPIES
+# $1 netlist, $2 copy, further arguments to remove_outputs.py. The scan
+# outputs leave the copy as internal wires.
+copy_netlist() {
+  local source=$1 target=$2
+  shift 2
+  local port_args=()
   for port in "${removed[@]}"; do
     port_args+=(--port "$port")
   done
-  "$python" "$tools_dir/remove_outputs.py" "$netlist" "$work/in/net.v" --top "$top" "${port_args[@]}" \
-    || fail "netlist copy not written"
-else
-  cp "$netlist" "$work/in/net.v"
-fi
+  if ((${#port_args[@]} + $#)); then
+    "$python" "$tools_dir/remove_outputs.py" "$source" "$target" --top "$top" "${port_args[@]}" "$@" \
+      || fail "netlist copy $target not written"
+  else
+    cp "$source" "$target"
+  fi
+}
 
 # JOB
+# $1 work folder, $2 golden file, $3 candidate file, further lines verbatim
 clock_list=$(printf "'%s', " "${clocks[@]}")
 constant_list=""
 for pair in "${held[@]}"; do
   constant_list+="${pair%%=*}: ${pair#*=}, "
 done
 lib_text=$(IFS=,; echo "${lib_list[*]}")
-{
-  echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$top'"
-  echo "verilog_design2_top: '$top'"
-  echo "liberty_files: [${lib_text}]"
-  echo "mode: replace"
-  echo "golden_x: free"
-  echo "coarse_cells: true"
-  echo "clock: [${clock_list%, }]"
-  # The checker takes two clocks only with the control rule off, so glitches
-  # and clock crossings are not checked at the top.
-  if ((${#clocks[@]} > 1)); then
-    echo "control_rule: off"
-  fi
-  if [[ -n $hints ]]; then
-    echo "hints: ['$hints']"
-  fi
-  if ((${#held[@]})); then
-    echo "constants: {${constant_list%, }}"
-  fi
-  echo "threads: $threads"
-  echo "budget_wall_s: $wall_s"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
-} > "$work/job.yaml"
+write_job() {
+  local dir=$1 golden=$2 candidate=$3
+  shift 3
+  {
+    echo "input_paths:"
+    echo "  - ['$golden', 'in/ref.v.boxes']"
+    echo "  - ['$candidate', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [${lib_text}]"
+    for line in "$@"; do
+      echo "$line"
+    done
+    echo "clock: [${clock_list%, }]"
+    # The checker takes two clocks only with the control rule off, so glitches
+    # and clock crossings are not checked at the top.
+    if ((${#clocks[@]} > 1)); then
+      echo "control_rule: off"
+    fi
+    if ((${#held[@]})); then
+      echo "constants: {${constant_list%, }}"
+    fi
+    echo "threads: $threads"
+    echo "budget_wall_s: $wall_s"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+  } > "$dir/job.yaml"
+}
 
-# CHECK
-start=$SECONDS
-status=0
-(cd "$work" && "$eqcheck" --config job.yaml) > "$work/eqcheck.out" 2>&1 || status=$?
-grep -h 'Verdict' "$work/eqcheck.out" || tail -20 "$work/eqcheck.out"
-echo "equivalence: $top exit $status after $((SECONDS - start)) s ($EQUIV_NETLIST)"
-exit $status
+# $1 work folder, $2 what is compared
+run_job() {
+  local dir=$1 what=$2 start=$SECONDS status=0
+  (cd "$dir" && "$eqcheck" --config job.yaml) > "$dir/eqcheck.out" 2>&1 || status=$?
+  grep -h 'Verdict' "$dir/eqcheck.out" || tail -20 "$dir/eqcheck.out"
+  echo "equivalence: $top $what exit $status after $((SECONDS - start)) s"
+  return $status
+}
+
+# ONE STEP
+# Without a synthesized netlist, or with the synthesized netlist itself, the
+# netlist is compared with the RTL at once.
+synth=${EQUIV_SYNTH:-}
+if [[ -z $synth ]] || cmp -s "$synth" "$netlist"; then
+  copy_netlist "$netlist" "$work/in/net.v"
+  job_lines=("mode: replace" "golden_x: free" "coarse_cells: true")
+  if [[ -n $hints ]]; then
+    job_lines+=("hints: ['$hints']")
+  fi
+  write_job "$work" in/ref.v in/net.v "${job_lines[@]}"
+  status=0
+  run_job "$work" "RTL to $EQUIV_NETLIST" || status=$?
+  exit $status
+fi
+
+# TWO STEPS
+# A layout netlist is compared in two steps. The synthesized netlist is
+# compared with the RTL, guided by the synthesis stages; the layout netlist is
+# then compared with the synthesized one register by register, from the
+# first clock edge. In the second step the copy of the layout netlist has its
+# scan-in pins tied low. With scan enable held low no scan flop reads that
+# pin, but the control rule counts each chain's hop as a new reader of the
+# previous flop and stops at the first one; the tie changes no register's
+# next state under the held constants.
+[[ -f $synth ]] || fail "no synthesized netlist $synth"
+synth=$(readlink -f "$synth")
+scan_in_pins=(${EQUIV_SCAN_IN_PINS:-})
+
+copy_netlist "$synth" "$work/in/net.v"
+job_lines=("mode: replace" "golden_x: free" "coarse_cells: true")
+if [[ -n $hints ]]; then
+  job_lines+=("hints: ['$hints']")
+fi
+write_job "$work" in/ref.v in/net.v "${job_lines[@]}"
+run_job "$work" "RTL to $EQUIV_SYNTH" || exit $?
+
+layout=$work/layout
+rm -rf "$layout"
+mkdir -p "$layout/in"
+cp "$work/in/ref.v.boxes" "$layout/in/"
+copy_netlist "$synth" "$layout/in/synth.v"
+tie_args=()
+for pin in "${scan_in_pins[@]}"; do
+  tie_args+=(--tie-low-pin "$pin")
+done
+copy_netlist "$netlist" "$layout/in/net.v" "${tie_args[@]}"
+write_job "$layout" in/synth.v in/net.v "mode: strict" "registers: paired"
+run_job "$layout" "$EQUIV_SYNTH to $EQUIV_NETLIST" || exit $?

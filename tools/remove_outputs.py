@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with some output ports of its top module turned into internal wires."""
+"""Copy a flat netlist with some output ports of its top module turned into
+internal wires, and optionally with every connection of some cell pins tied
+low (the scan-in pins, in a check that holds scan enable low)."""
 
 import argparse
 import pathlib
@@ -12,7 +14,8 @@ def main():
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--port", action="append", default=[], required=True)
+    parser.add_argument("--port", action="append", default=[])
+    parser.add_argument("--tie-low-pin", action="append", default=[])
     args = parser.parse_args()
 
     text = args.netlist.read_text()
@@ -39,6 +42,16 @@ def main():
         if count != 1:
             print(f"remove_outputs: {port} is not declared once as an output", file=sys.stderr)
             return 1
+
+    # Each connection of the pin in the top module is tied low; a pin that is
+    # nowhere connected is an error, since the copy would then be unchanged.
+    for pin in args.tie_low_pin:
+        pattern = re.compile(r"\.%s\s*\((?:[^()]|\([^()]*\))*\)" % re.escape(pin))
+        body, count = pattern.subn(".%s(1'b0)" % pin, body)
+        if count == 0:
+            print(f"remove_outputs: no connection of pin {pin} in {args.top}", file=sys.stderr)
+            return 1
+        print(f"remove_outputs: {count} connections of pin {pin} tied low")
 
     port_list = ",\n    ".join(names)
     head = text[:header.start()] + f"module {args.top} ({port_list});"
