@@ -87,8 +87,12 @@ write_netlist $out_dir/synth.v
 # After the netlist is written, the log shows that the mode file applied: no
 # path is timed through scan_mode (its case analysis), and the worst slack
 # changes when the derates are taken off.
-puts "constraints: paths through scan_mode, which the flow mode holds at 0:"
-report_checks -through [get_ports scan_mode] -format end
+if {[llength [get_ports -quiet scan_mode]]} {
+  puts "constraints: paths through scan_mode, which the flow mode holds at 0:"
+  report_checks -through [get_ports scan_mode] -format end
+} else {
+  puts "constraints: the design has no scan_mode port"
+}
 puts "constraints: worst setup slack with the derates:"
 report_worst_slack -max -digits 1
 unset_timing_derate

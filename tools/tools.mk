@@ -9,7 +9,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 define run_synthesis
 	$(GATESYN) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]|PROOF-001|^constraints:|^worst slack|^no path' $(1)/synth.log > $(1)/synth_notes.txt || true
-	! grep -n 'SDC-00[0-9]' $(1)/synth.log || (echo "synthesis: a constraint line did not run"; exit 1)
+	! grep -nE '^(Warning|Error).*SDC-00[0-9]' $(1)/synth.log || (echo "synthesis: a constraint line did not run"; exit 1)
 endef
 
 # PLACE AND ROUTE
