@@ -464,10 +464,15 @@ include flow/handoff.mk
 # EQUIVALENCE
 # The last netlist of the layout against the RTL, in mission mode: scan
 # enable held low, and the scan outputs, which only the chains drive, left out.
+# The layout netlist is compared through the synthesized one: the RTL against
+# the synthesized netlist, then that against the layout's, register by
+# register.
 PART_CLOCKS := clk_core
 TOP_CLOCKS := clk_core clk_fab
 EQUIV_HELD := scan_en=0
 EQUIV_REMOVED_OUTPUTS := scan_out
+# The scan flops' scan-in pin, tied low in the layout step's copy
+EQUIV_SCAN_IN_PINS := SI
 PART_EQUIV_NETLIST = $(or $(EQUIV_NETLIST),$(PART)/final.v)
 TOP_EQUIV_NETLIST = $(or $(EQUIV_NETLIST),$(TOP)/final.v)
 
@@ -491,19 +496,20 @@ $(TOP)/equiv-synth/synth.v: $(TOP)/synth.v
 	cmp $@ $<
 
 # $(1) build folder, $(2) top, $(3) netlist, $(4) RTL, $(5) includes, $(6) macro,
-# $(7) black boxes, $(8) clocks
+# $(7) black boxes, $(8) clocks, $(9) the synthesized netlist, through which a
+# layout netlist is compared in two steps (empty: one step)
 equiv_env = EQUIV_TOP=$(2) EQUIV_NETLIST=$(3) EQUIV_RTL="$(4)" EQUIV_INCLUDES="$(5)" \
   EQUIV_LIBS="$(call cell_libs,SS) $(LIB_DIR)/$(6).lib" EQUIV_BOXES="$(7)" EQUIV_CLOCKS="$(8)" \
   EQUIV_HELD="$(EQUIV_HELD)" EQUIV_REMOVED_OUTPUTS="$(EQUIV_REMOVED_OUTPUTS)" \
-  EQUIV_HINTS=$(1)/equiv-synth/stages
+  EQUIV_HINTS=$(1)/equiv-synth/stages EQUIV_SYNTH=$(9) EQUIV_SCAN_IN_PINS="$(EQUIV_SCAN_IN_PINS)"
 
 equiv-part: $(PART_EQUIV_NETLIST) $(PART)/equiv-synth/synth.v
-	$(call equiv_env,$(PART),ope_part,$<,$(PART_RTL),$(PART_INC),$(PART_MACRO),,$(PART_CLOCKS)) \
+	$(call equiv_env,$(PART),ope_part,$<,$(PART_RTL),$(PART_INC),$(PART_MACRO),,$(PART_CLOCKS),$(PART)/equiv-synth/synth.v) \
 	  $(call check_equivalence,$(PART)/equiv)
 
 # The partition is a black box here and is compared at its pins.
 equiv-top: $(TOP_EQUIV_NETLIST) $(TOP)/equiv-synth/synth.v
-	$(call equiv_env,$(TOP),ope_top,$<,$(TOP_RTL),$(TOP_INC),$(TOP_MACRO),ope_part,$(TOP_CLOCKS)) \
+	$(call equiv_env,$(TOP),ope_top,$<,$(TOP_RTL),$(TOP_INC),$(TOP_MACRO),ope_part,$(TOP_CLOCKS),$(TOP)/equiv-synth/synth.v) \
 	  $(call check_equivalence,$(TOP)/equiv)
 
 # PROOFS OF EQUAL MUTANTS
@@ -533,13 +539,13 @@ $(MUTANTS)/ope_part/equiv-synth/synth.v: $(PART)/synth.v
 	cmp $@ $<
 
 # $(1) patch, $(2) build folder of the hints, $(3) top, $(4) netlist, $(5) RTL,
-# $(6) clocks
+# $(6) clocks, $(7) the synthesized netlist of a layout netlist
 define check_mutant
 	rm -rf $(MUTANTS)/$(1)
 	mkdir -p $(MUTANTS)/$(1)
 	cp -r rtl $(MUTANTS)/$(1)/rtl
 	patch -s -d $(MUTANTS)/$(1) -p1 < $(MUTANT_PATCHES)/$(1).patch
-	$(call equiv_env,$(2),$(3),$(4),$(patsubst rtl/%,$(MUTANTS)/$(1)/rtl/%,$(5)),$(PART_INC),$(PART_MACRO),,$(6)) \
+	$(call equiv_env,$(2),$(3),$(4),$(patsubst rtl/%,$(MUTANTS)/$(1)/rtl/%,$(5)),$(PART_INC),$(PART_MACRO),,$(6),$(7)) \
 	  $(call check_equivalence,$(MUTANTS)/$(1)/equiv)
 endef
 
@@ -555,7 +561,7 @@ mutant-adder-carry9: equiv-adder
 	$(call check_mutant,adder_exponent_carry9,$(ADDER),ope_part_adder,$(ADDER)/synth.v,$(ADDER_RTL),clk)
 
 mutant-bank0-gate: $(PART_EQUIV_NETLIST) $(MUTANTS)/ope_part/equiv-synth/synth.v
-	$(call check_mutant,bank0_gate_test_enable,$(MUTANTS)/ope_part,ope_part,$<,$(PART_RTL),$(PART_CLOCKS))
+	$(call check_mutant,bank0_gate_test_enable,$(MUTANTS)/ope_part,ope_part,$<,$(PART_RTL),$(PART_CLOCKS),$(MUTANTS)/ope_part/equiv-synth/synth.v)
 
 # Both proofs run even when the first one fails.
 mutant-proofs:
