@@ -690,3 +690,17 @@ Not checked
 * One copy's power map (``u_part3``, 64.19 mW of cells, the highest of the
   four) stands for all four partitions.
 * Current density, as before.
+
+The command's own reading of run T31
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ope_top.toml --only ir -j 4`` on T31 (44 minutes,
+signoff 1.6d) left the check open on its ``tool:`` row, with the readings::
+
+    fail drop/VDD: 3.4059 % (at most 2), 23.8 mV at u_part2 (390.096, 253.347) [open: tool: ...]
+    fail drop/VSS: 3.2447 % (at most 2), 22.7 mV at u_part2 (390.096, 252.963) [open: tool: ...]
+
+The worst points are the same terminals as on T20 (3.3784% and 3.2406%),
+where the command puts u_part2's current on its centre line. The edge straps
+do not reach them. The command still feeds a partition's current at its pin
+centres, so the row stays, restated with these figures.
