@@ -262,10 +262,25 @@ hold buffers are under a third of T20's (4,678) at 3,232.
 The partition's IR stand-in reads 6.71 mV (1.065%) on VSS at P15, over its
 1% share, at the SRAMs' clock buffer ``clkbuf_macro_5``. The sign-off
 command's IR check reads the same point at 3.94 mV (0.56%) and passes. The
-buffer's own power is that of P11, where the worst VSS point read 2.88 mV;
-the cause of the higher local drop was not found in this release, and the
 check stays failed in ``make ir-estimate-final``. The top's stand-in was run
 apart on the partition's map and reads within its 2% share.
+
+The cause, read from the stand-in's voltage map and the routed DEF of P15:
+the buffer (``BUFx12f``, 0.043 mW at full load, 0.054 mW at 1.25 times, some
+fifty times a mean cell's) stands at x = 84.13 um, at the west end of the
+VSS rail at y = 133.38 um, which starts at 83.54 um beside the east edge of
+the bank column of ``gen_bank[4]`` and ``[5]``. The M5 VSS stripe nearest to
+that edge lies at 83.46 um, just west of the rail's start, so it gets no via
+to the rail, and the rail's first M2-to-M5 via stack is at 85.62 um, 1.5 um
+east of the buffer. The VDD stripe at 83.65 um falls on the rail, which is
+why VDD reads 0.554% there. Along that VSS rail the map reads 6.15 mV at its
+west end, 2.20 mV at 85 um and 0.56 mV at 89 um, against 1.59 and 1.33 mV on
+the VSS rails 0.54 um below and above, which carry no such cell at their
+ends. ``clkbuf_macro_4`` stands at the same spot by the bank row above
+(84.13, 166.86 um) and reads 5.83 mV. P11's worst VSS point read 2.88 mV;
+where P11 placed its macro clock buffers was not compared. Keeping those buffers 2 um from a rail's dead
+end, or a VSS stripe or via column at that edge, would address it; both
+change the partition and were not made in this release.
 
 Not run or not met in this release:
 
