@@ -278,7 +278,14 @@ west end, 2.20 mV at 85 um and 0.56 mV at 89 um, against 1.59 and 1.33 mV on
 the VSS rails 0.54 um below and above, which carry no such cell at their
 ends. ``clkbuf_macro_4`` stands at the same spot by the bank row above
 (84.13, 166.86 um) and reads 5.83 mV. P11's worst VSS point read 2.88 mV;
-where P11 placed its macro clock buffers was not compared. Keeping those buffers 2 um from a rail's dead
+where P11 placed its macro clock buffers was not compared.
+
+A probe on a copy of P15's routed database moved ``clkbuf_macro_5`` and
+``clkbuf_macro_4`` 2.16 um east (to x = 85.81 um, over the rail's first via
+stack) with nothing else changed, no legalization and no routing, and ran the
+partition's stand-in on it with the same power file: 3.80 mV (0.603%) on VDD
+and 3.48 mV (0.552%) on VSS, within the 1% share, the worst point of both
+rails now at ``clkbuf_macro_5``. Keeping those buffers 2 um from a rail's dead
 end, or a VSS stripe or via column at that edge, would address it; both
 change the partition and were not made in this release.
 
