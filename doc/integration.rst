@@ -235,9 +235,9 @@ Level        Share            Sign-off IR check             Project stand-in, 1.
 ===========  ===============  ============================  ==================================
 ope_part     1% (6.3 mV)      0.56% (3.94 mV) at the        0.554% VDD, 1.065% VSS
                               sign-off workload (run P15)   (3.49 and 6.71 mV), run P15
-ope_top      2% (12.6 mV)     3.38% VDD, 3.24% VSS with     1.678% VDD, 1.638% VSS
-                              each partition's current at   (10.57 and 10.32 mV), run T30
-                              its pin centres (run T20)
+ope_top      2% (12.6 mV)     3.41% VDD, 3.24% VSS with     1.678% VDD, 1.638% VSS
+                              each partition's current at   (10.57 and 10.32 mV), run T31
+                              its pin centres (run T31)
 engine       3% (18.9 mV)     not judged by the command     2.232% VDD, 2.703% VSS
 ===========  ===============  ============================  ==================================
 
@@ -251,12 +251,13 @@ reading at the top is not taken as the top's drop. The top's grid has one
 M7 strap of each net over the ends of the partitions' M6 pins at 15 of the
 16 edge and net pairs, which took the top's stand-in from 2.11% to 1.67% on
 the layout of release 1.0. The partition's stand-in reads over its share on
-VSS at one SRAM clock buffer (``clkbuf_macro_5``), and the engine keeps
-0.3% of margin on VSS. Integration should keep the bump map above.
+VSS at one SRAM clock buffer (``clkbuf_macro_5``), which stands at the dead
+end of a VSS rail 1.5 um from the rail's first via to the M5 straps, and the
+engine keeps 0.3% of margin on VSS. Integration should keep the bump map above.
 
 Standard-cell power at TT, from the gate-level runs ``full_load``, ``idle``
 and ``quarter`` of the bench on both final netlists with the sign-off runs'
-typical parasitics (``make power-figures``, runs P15 and T30), is the
+typical parasitics (``make power-figures``, runs P15 and T31), is the
 following. The SRAMs are not included. At full load they add 152 mW by the
 figures above (32 bank and 8 staging SRAMs).
 
@@ -372,11 +373,13 @@ What is open
   SIGNOFF PASS with 29 checks passed), and its 1.1 layout (run P15) passed
   a whole recording run with 28 checks. The top is not signed off: the
   release run of 1.0 failed on the IR check alone, on its ``tool:`` row, and
-  release 1.1's top (run T31) has had no whole run yet.
+  release 1.1's top (run T31) gave SIGNOFF OPEN in its whole recording run,
+  with 28 checks passed and the IR check open on that row.
 - IR drop. The sign-off command's IR check at the top stays open in
   ``signoff/pending`` as a ``tool:`` row. The stand-in reads the top within
   its share, and the partition over its share on VSS at one SRAM clock
-  buffer (1.065%).
+  buffer (1.065%), which stands at the dead end of a VSS rail; moved onto
+  the rail's first via in a probe, it reads 0.552%.
 - Clock skew. ``clk_core`` skew at the top after the ECO stage is 103.4 ps at
   SS and 74.4 ps at FF with derates (run T30), over the 71.4 ps that the
   project's clock check allows. That check charges the derates on the whole
@@ -388,9 +391,8 @@ What is open
 - DRC was run by the sign-off command on the windows that it draws, not on
   the whole dies: 206 of the partition's 255 windows in twenty draws (the
   windows never drawn lie mostly over the bank SRAMs and along the north
-  edge) and about 600 of the top's 2,205 in two.
+  edge) and about 600 of the top's 2,205 in two draws on release 1.0's
+  layout; on release 1.1's top (run T31), 441 windows in one draw.
 - The SRAM timing views are typical only, so slacks through the SRAMs stay
   estimates until the real memories' views replace them.
-- The top's whole sign-off run of release 1.1 stopped on a full disk after
-  twelve checks passed; its other checks were run apart (sign-off record).
-  The release run of 1.1 on a clean checkout has not been made.
+- The release run of 1.1 on a clean checkout has not been made.

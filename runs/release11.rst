@@ -233,28 +233,31 @@ Figure                                       1.0 (P11, T20)            1.1 (P15,
 Top placed cells                             139,838                   115,019
 Top hold buffers                             14,033                    3,232
 Top cell and macro area, utilization         134,055 um2, 64%          132,023 um2, 63%
+Top own cell area, sign-off                  23,216 um2                21,184 um2
+Top routed wire, sign-off                    2,019 mm                  1,456 mm
 Top global route overflow                    2,896 tracks              662 tracks
 clk_core insertion, SS (derated)             397.7 to 529.0 ps         400.6 to 516.6 ps
 clk_core skew, SS / FF (derated)             122.1 / 83.7 ps           103.4 / 74.4 ps
 Top setup SS / hold FF, ECO stage            +10.7 / +8.2 ps           +29.8 / +3.2 ps
 Top setup SS / hold FF, sign-off             +9.6 / +8.2 ps            +15.0 / +0.2 ps
 Flat setup SS / hold FF                      +9.7 / +8.2 ps            +10.1 / +0.4 ps
-Top cell power, full load / idle (TT)        58.107 / 32.149 mW        56.623 / 31.873 mW (T30)
-Engine power, full load; idle; quarter       314.262 mW; 10.45%;       318.077 mW; 10.25%;
-                                             33.84%                    33.73% (T30)
+Top cell power, full load / idle (TT)        58.107 / 32.149 mW        56.624 / 31.874 mW
+Engine power, full load; idle; quarter       314.262 mW; 10.45%;       318.078 mW; 10.25%;
+                                             33.84%                    33.73%
 Partition placed cells, hold buffers         74,725, 1,741             75,973, 1,269
 Partition die, utilization                   24,798 um2, 57.5%         24,798 um2, 58.2%
 Partition setup SS / hold FF, sign-off       +19.8 / +12.0 ps          +25.1 / +11.7 ps
 Partition clk_core skew SS / FF              69.7 / 46.7 ps            69.7 / 50.6 ps
-IR stand-in, top (VDD / VSS of 0.63 V)       2.113 / 2.054% (T20, as   1.678 / 1.638% (T30)
+IR stand-in, top (VDD / VSS of 0.63 V)       2.113 / 2.054% (T20, as   1.678 / 1.638%
                                              the stand-in now reads)
 IR stand-in, partition                       0.542 / 0.457%            0.554 / 1.065% (P15)
-IR stand-in, both levels                     2.655 / 2.512%            2.232 / 2.703% (T30)
+IR stand-in, both levels                     2.655 / 2.512%            2.232 / 2.703%
 ===========================================  ========================  ========================
 
 Power figures are ``make power-figures`` with the sign-off command's TT
 parasitics and the power bench's activity on the final netlists of P15 and
-T30 (the 105 hold buffers of T31 were not measured). The top's own cells
+T31 (T30 read 56.623 and 31.873 mW for the top's cells). The top's own cell
+area and routed wire are the sign-off records of runs T20 and T31. The top's own cells
 draw 2.6% less at full load, and the engine 1.2% more, because the
 partition's netlist is larger. No SRAM is enabled while idle. The top's
 hold buffers are under a third of T20's (4,678) at 3,232.
@@ -292,9 +295,9 @@ change the partition and were not made in this release.
 Not run or not met in this release:
 
 * The whole sign-off run of the top on T30 stopped on a full disk after
-  twelve checks had passed, and its other checks were run apart on T30 and
-  T31 (sign-off record). No whole run of the top was made on T31, and the
-  release run of 1.1 on a clean checkout has not been made.
+  twelve checks had passed. The whole run on T31 gave SIGNOFF OPEN with 28
+  checks passed and the IR check open on its ``tool:`` row (sign-off
+  record). The release run of 1.1 on a clean checkout has not been made.
 * The partition's IR stand-in over its share (above).
 * The top's clock skew by the project's check (section "Clock tree and
   skew"), listed.

@@ -1,12 +1,103 @@
 Sign-off of the routed passes
 =============================
 
-Both levels were run whole by the sign-off command four times. The release
-run of 1.0 (runs P12 and T21 of the runs table, which rebuilt the closure
-layouts P11 and T20 from a clean checkout) is the one that stands; the
-earlier passes follow below as they were recorded. The lines are copied from the
-command's summaries, and the main figures of each level stand in
+Both levels were run whole by the sign-off command four times, and the top
+a fifth time on release 1.1's layout. The release run of 1.0 (runs P12 and
+T21 of the runs table, which rebuilt the closure layouts P11 and T20 from a
+clean checkout) is the one that stands; the earlier passes follow below as
+they were recorded. The lines are copied from the command's summaries, and
+the main figures of each level stand in
 ``runs/signoff.csv``, which ``signoff run --record`` writes.
+
+Release 1.1, the top's whole run on T31 (checkout 04ad741)
+----------------------------------------------------------
+
+Top, ``signoff run signoff/ope_top.toml --record -j 8`` on the layout of run
+T31 (design commit 29f3193), from the checkout of 04ad741, started at 05:16
+UTC, 3 hours 16 minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    6 of 6 items passed, 91 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  bench        16 of 16 items passed, 148 s
+    PASS  equiv        6 of 6 items passed, 218 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 291 s
+    PASS  rtl          6 of 6 items passed, 380 s
+    PASS  crossings    11 of 11 items passed, 519 s
+    PASS  gatesim      24 of 24 items passed, 681 s
+    PASS  mutants      2 of 2 items passed, 810 s
+    PASS  placement    4 of 4 items passed, 1517 s
+    PASS  grid         7 of 7 items passed, 3716 s
+    PASS  parasitics   3 of 3 items passed, 4424 s
+    PASS  electrical   19 of 19 items passed, 4424 s
+    PASS  slack        57 of 57 items passed, 4430 s
+    PASS  corners      14 of 14 items passed, 4430 s
+    PASS  power        4 of 4 items passed, 4716 s
+    OPEN  ir           0 of 2 items passed, 7192 s
+        fail drop/VDD: 3.4059 % (at most 2), 23.8 mV at u_part2 (390.096, 253.347) [open: tool: ...]
+        fail drop/VSS: 3.2447 % (at most 2), 22.7 mV at u_part2 (390.096, 252.963) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 7293 s
+    PASS  lvs          7 of 7 items passed, 7367 s
+    PASS  macros       11 of 11 items passed, 7449 s
+    PASS  exceptions   3 of 3 items passed, 10482 s
+    PASS  clocks       18 of 18 items passed, 10484 s
+    PASS  constrained  26 of 26 items passed, 10484 s
+    PASS  sdc          33 of 33 items passed, 10484 s
+    PASS  routing      6 of 6 items passed, 11765 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN ope_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The command wrote the run's 17 main figures to ``runs/signoff.csv`` (the
+top's rows of release 1.0 replaced). Setup is +15.0 ps at SS (capture mode;
+func +36.6 ps) and hold +0.2 ps at FF in every mode, 57 of 57 slack items.
+Against run T20's record, the top's own cell area fell from 23,216 to
+21,184 um2 (-8.7%), its routed wire from 2,019 to 1,456 mm (-27.9%), and
+its synthesized cells from 90,178 to 88,735; the sign-off power at the
+command's workload rose from 525.0 to 527.4 mW, with the partitions counted
+at their own run's 111.8 mW each. The deck check ran on 441 of the die's
+2,205 windows with no marker outside the 17 rules that stock blocks break.
+The mutant check caught 26 of 30, with the survivors of run T30 (3, 11, 20
+and 28). The IR check stays open on its ``tool:`` row, with the same
+readings as the run apart below.
+
+Before it, the same layout was run with ``--only ir -j 4`` (44 minutes),
+which read 3.4059% on VDD and 3.2447% on VSS at the same terminals of
+``u_part2`` and left the row open. A run with ``--only
+size,placement,routing,power,slack,constrained,exceptions --record`` was
+stopped after 90 minutes, with size, placement, power and slack passed, in
+favour of the whole run, since the routing check's strips run one after
+another and it would have taken nearly as long.
+
+The own checks on T31, with the whole run's parasitics (``make run-checks``
+and ``make handoff test-pin-order``, four threads):
+
+* ``make power-figures``: top cells 56.624 mW at full load and 31.874 mW at
+  idle; engine 318.078 mW at full load, idle 10.25% and quarter load
+  33.73%; no SRAM enable high in the idle window; PASS.
+* ``make flat-timing``: setup +25.7 ps (func), +278.2 ps (shift), +10.1 ps
+  (capture) at SS; hold +0.4 ps at FF in every mode; every mode and corner
+  PASS.
+* ``make ir-estimate-final``: the partition's stand-in fails on VSS, 6.71 mV
+  (1.065%) at ``clkbuf_macro_5`` (Release 1.1 runs gives the cause); the
+  top's stand-in, run apart on the partition's map, reads 10.57 mV (1.678%)
+  on VDD and 10.32 mV (1.638%) on VSS, and the engine 2.232% and 2.703%,
+  within their shares.
+* ``make handoff``: ``hand-off: PASS, 27 of 27 items in build/handoff``, the
+  top's views written again from T31; ``make test-pin-order`` fails the
+  swapped lane in both checks, as it must.
+* ``make equiv-part equiv-top`` (in two steps since 7f8cc6b): exit 0 at both
+  steps of both levels.
+
+The release run of 1.1 on a clean checkout was not made in this pass. With
+the top's whole run at 3 hours 16 minutes, after the rebuild and the
+partition's run, it needs over four hours from a clean build.
 
 Release 1.1 candidate (commit 98a8984)
 --------------------------------------
