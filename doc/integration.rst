@@ -118,12 +118,13 @@ balanced at the registers.
      - clk_core
      - 400 ps input
      - 0
-     - scan_in setup timed in shift only
+     - 4 ns in shift; ``scan_en`` and ``scan_in`` setup timed in shift
+       only, ``scan_mode`` static
    * - ``scan_out[37:0]``
      - clk_core
      - 400 ps output
      - 0
-     - setup timed in shift only
+     - 4 ns in shift; setup timed in shift only
    * - ``scan_in[39:38]``, ``scan_out[39:38]``
      - clk_fab
      - 400 ps
@@ -186,7 +187,7 @@ domains. The hand-off SDC has one file for each mode.
 Mode       scan_en    scan_mode    Clocks                           Resets
 =========  =========  ===========  ===============================  ===================
 func       0          0            714 ps and 1,000 ps              free
-shift      1          1            both 10 ns (100 MHz)             both held at 1
+shift      timed      1            both 10 ns (100 MHz)             both held at 1
 capture    0          1            714 ps and 1,000 ps, launch on   both held at 1
                                    capture
 =========  =========  ===========  ===============================  ===================
@@ -205,7 +206,10 @@ both clocks at 10 ns. Every clock gate has its test enable on ``scan_en``, so
 all gated clocks, the partitions' root gates included, run while the chains
 shift. In capture ``scan_en`` is 0 and the gates follow their functional
 enables. ``scan_en``, ``scan_in`` and ``scan_out`` get 4 ns of the 10 ns shift
-cycle.
+cycle outside the engine, a budget that the sign-off's shift mode checks:
+it leaves ``scan_en`` free and times it from the port to the test enable of
+every scan flop and clock gate, for setup and hold. ``scan_mode`` is static
+and is held at its value in every mode.
 
 With ``scan_mode`` at 1 the reset synchronizers are bypassed, so a reset acts
 at once. The tester must keep both resets high while the chains shift and

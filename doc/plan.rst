@@ -53,9 +53,15 @@ clk_fab      clk_fab   1000 ps            fabric side of both stream FIFOs
 Mode       scan_en      scan_mode      Clocks
 =========  ===========  =============  ==============================================
 func       0            0              as above
-shift      1            1              both clock ports at 10 ns
+shift      timed        1              both clock ports at 10 ns
 capture    0            1              functional periods (launch on capture)
 =========  ===========  =============  ==============================================
+
+``scan_en`` is 1 while the chains shift and changes to 0 and back around
+every capture, so the shift mode leaves it free and times it from the port
+to the test enable of every scan flop and clock gate within its budget of
+the 10 ns cycle. ``scan_mode`` is static: it is set before a test and held
+for all of it.
 
 SDC clock names equal the port names in every mode.
 
@@ -420,9 +426,12 @@ it safe.
      - A scan output carries the last flop of a chain. The tester samples it
        only while shifting, which the shift mode times at 10 ns. The hold
        check stays in every mode.
-   * - ``set_case_analysis`` on ``scan_en`` and ``scan_mode``
-     - Static test controls, held at their mode values. The flow holds only
-       ``scan_mode``.
+   * - ``set_case_analysis`` on ``scan_mode`` in every mode, and on
+       ``scan_en`` in the functional and capture modes
+     - ``scan_mode`` is a static test control, held at its mode value.
+       ``scan_en`` is 0 in the functional mode and while the capture mode
+       clocks; it changes between shift and capture, which the shift mode
+       times with ``scan_en`` free. The flow holds only ``scan_mode``.
    * - ``set_case_analysis 1`` on ``rst_core_n`` and ``rst_fab_n`` in the
        shift and capture modes, at the top
      - The tester keeps both resets released while the chains shift and
@@ -431,8 +440,19 @@ it safe.
        so no clocked path starts at a reset port in those modes.
    * - ``set_false_path -setup`` from ``scan_en`` and ``scan_in``, in the
        flow only
-     - Their only budget is the shift mode's (4 ns of 10 ns), which sign-off
-       checks. The flow still builds the enable tree and repairs hold.
+     - The flow times them at the functional period, while their only budget
+       is the shift mode's (4 ns of the 10 ns cycle outside the top's ports,
+       4.5 ns inside a partition's). The shift mode, in which ``scan_en`` is free,
+       times their setup and hold at both levels; the flow still builds the
+       enable tree and repairs hold. The timing views are written without
+       this exception, so that they carry setup arcs on these pins.
+   * - ``set_false_path -setup`` from ``scan_in``, in the functional and
+       capture modes, at the top
+     - With ``scan_en`` at 0 no scan input reaches a register through an SI
+       pin; the partitions' views keep a setup arc on their chain inputs,
+       which no register behind them uses in these modes. The equivalence
+       proofs of both routed netlists with ``scan_en`` at 0 show that no
+       register depends on a scan input. The hold check stays.
 
 Top-level structure
 -------------------

@@ -25,7 +25,7 @@ if {$ope_mode eq "shift"} {
 }
 set spine_inputs [get_ports {rst_core_n cfg_valid cfg_negate cfg_relu act_valid act_enable[*] act_row[*] act_value[*] act_last act_end wgt_valid wgt_enable[*] wgt_column[*] wgt_value[*] wgt_last res_ready}]
 set spine_outputs [get_ports {cfg_credit act_credit wgt_credit res_valid res_data[*] res_last sts_*}]
-if {![info exists ope_views]} {
+if {![info exists ::ope_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -42,8 +42,10 @@ set_input_delay {*}$outside -min 0 $test_inputs
 
 # The flow times scan_en and the scan inputs at the functional period, where
 # their only budget is the shift mode's at 10 ns. Their setup paths are left
-# out of the flow, which still builds the enable tree and repairs hold.
-if {$ope_mode eq "flow"} {
+# out of the flow, which still builds the enable tree and repairs hold. The
+# timing views keep them, so that a level above times its side of these
+# paths against the view's pins in its shift mode.
+if {$ope_mode eq "flow" && ![info exists ::ope_views]} {
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }
 set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]

@@ -29,7 +29,7 @@ if {$ope_mode eq "shift"} {
 }
 set stream_inputs [get_ports {in_valid in_last in_data[*] out_ready}]
 set stream_outputs [get_ports {in_ready out_valid out_last out_data[*]}]
-if {![info exists ope_views]} {
+if {![info exists ::ope_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -54,8 +54,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 
 # The flow times scan_en and the scan inputs at the functional period, where
 # their only budget is the shift mode's at 10 ns. Their setup paths are left
-# out of the flow, which still builds the enable tree and repairs hold.
-if {$ope_mode eq "flow"} {
+# out of the flow, which still builds the enable tree and repairs hold. The
+# timing views keep them, so that a level above times its side of these
+# paths against the view's pins in its shift mode.
+if {$ope_mode eq "flow" && ![info exists ::ope_views]} {
   set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 }
 set_input_delay {*}$core_outside -max $port_budget $core_scan_in

@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/lib/setup.tcl
 source $flow_dir/$block/setup.tcl
 
-# Input drivers are left out of the views, because the timing model would
-# count the driving cell into every arc. The SDC's own lines are made inert.
-rename set_driving_cell {}
-proc set_driving_cell {args} {}
+# The constraints are read as for a timing view: without input drivers,
+# because the timing model would count the driving cell into every arc, and
+# without the flow's setup exceptions on the test inputs, so that the view
+# has setup arcs on scan_en and the scan inputs.
+set ::ope_views 1
 
 load_stage $::env(VIEW_STAGE)
 set built [expr {$::env(VIEW_STAGE) ni {floorplan place}}]
