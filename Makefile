@@ -403,6 +403,32 @@ flat-timing:
 	done; done
 	$(PYTHON) scripts/check_flat.py --folder $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
+# SCAN ENABLE IN THE SHIFT MODE
+# The test-enable pins that scan_en reaches, and the setup and hold that the
+# timer checks on them in the shift mode: the partition alone, the top as
+# sign-off reads it (with the partitions' views) and the die flat, at both
+# corners, on the sign-off runs' netlists and parasitics.
+SCAN_ENABLE := $(BUILD)/scan_enable
+SCAN_ENABLE_LEVELS := ope_part ope_top flat
+.PHONY: scan-enable-timing
+scan-enable-timing:
+	@mkdir -p $(SCAN_ENABLE)
+	@for corner in $(FLAT_CORNERS); do for level in $(SCAN_ENABLE_LEVELS); do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  libs="$(call flat_libs,SS)"; test $$corner = ff && libs="$(call flat_libs,FF)"; \
+	  netlists="$(SIGNOFF_OUT)/ope_part/layout/final.v $(SIGNOFF_OUT)/ope_top/layout/final.v"; \
+	  spef=$(SIGNOFF_OUT)/ope_top/parasitics/$$upper.spef; \
+	  test $$level = ope_part && { netlists=$(SIGNOFF_OUT)/ope_part/layout/final.v; \
+	    spef=$(SIGNOFF_OUT)/ope_part/parasitics/$$upper.spef; }; \
+	  test $$level = ope_top && { netlists=$(SIGNOFF_OUT)/ope_top/layout/final.v; \
+	    libs="$$libs $(PART)/views/ope_part_$$corner.lib"; }; \
+	  rm -f $(SCAN_ENABLE)/$${level}_$$corner.txt.paths; \
+	  SE_LEVEL=$$level SE_CORNER=$$corner SE_OUT=$(SCAN_ENABLE)/$${level}_$$corner.txt SE_LIBS="$$libs" \
+	  SE_NETLISTS="$$netlists" SE_SPEF=$$spef SE_PART_SPEF=$(SIGNOFF_OUT)/ope_part/parasitics/$$upper.spef \
+	  $(call run_layout,scripts/scan_enable_timing.tcl,$(SCAN_ENABLE)/$${level}_$$corner.log) || exit 1; \
+	done; done
+	$(PYTHON) scripts/check_scan_enable.py --folder $(SCAN_ENABLE) --levels $(SCAN_ENABLE_LEVELS) --corners $(FLAT_CORNERS)
+
 # SIGN-OFF OF BOTH LEVELS
 # The partition is signed off first, because the top's check of its levels
 # reads the partition's run. Both runs record their main figures in
@@ -410,13 +436,13 @@ flat-timing:
 # SIGNOFF_FLAGS=--release gives the release run, which compares with that file
 # and allows no open item. The own checks that read only the layouts run
 # beside the two sign-off runs; those that read the runs' netlists and
-# parasitics (power figures, the IR estimate at full load, flat timing)
-# follow them. Every own check runs even when one fails.
+# parasitics (power figures, the IR estimate at full load, flat timing, the
+# scan enable's timing) follow them. Every own check runs even when one fails.
 .PHONY: signoff signoff-part signoff-top signoff-runs own-checks layout-checks run-checks
 SIGNOFF_FLAGS ?= --record
 LAYOUT_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
   scan-part scan-top xcheck-part xcheck-top power-simulation
-RUN_CHECKS := power-figures ir-estimate-final flat-timing
+RUN_CHECKS := power-figures ir-estimate-final flat-timing scan-enable-timing
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
 
 signoff-part: $(PART)/final.gds
