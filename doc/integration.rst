@@ -145,10 +145,11 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through
 synchronizers inside the engine. Both clocks must run while a reset is low,
-and each reset must stay low for at least 8 ns (8 ``clk_fab`` cycles, 11.2
-``clk_core`` cycles). That covers the synchronizer of ``rst_core_n`` into
-``clk_fab`` (up to 3 ns) and the hold request back into the core (about
-2 ns), so the core is held before the pulse ends.
+and each reset must stay low for at least 8 cycles of the slower of the two
+clocks: 8 ns at the rated clocks (8 ``clk_fab`` cycles, 11.2 ``clk_core``
+cycles). That covers the synchronizer of ``rst_core_n`` into ``clk_fab`` (up
+to 3 ``clk_fab`` edges) and the hold request back into the core (up to 3
+``clk_core`` edges), so the core is held before the pulse ends.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +164,20 @@ and each reset must stay low for at least 8 ns (8 ``clk_fab`` cycles, 11.2
        that shares this reset restarts its own packets.
    * - ``rst_core_n`` alone
      - ``in_ready`` falls on a ``clk_fab`` edge within 4 cycles, and beats
-       taken in between are discarded. A result beat on offer stays on offer
-       until it is taken. If a result packet is open, one closing beat follows
-       (all 512 data bits at 1, ``out_last`` high), and ``out_valid`` then
-       stays 0. The core stays in reset until both beats are taken, even when
-       ``rst_core_n`` has risen. An input packet that the reset cut is
-       discarded through its ``in_last``, and the tile in progress gives no
-       result.
+       taken in between are discarded. Up to that edge up to 4 ordinary
+       result beats may still be taken, each correct. The result beat on
+       offer after it stays on offer until it is taken. If a result packet
+       is open, one closing beat follows (all 512 data bits at 1,
+       ``out_last`` high), and ``out_valid`` then stays 0. The core stays in
+       reset until both beats are taken, even when ``rst_core_n`` has risen.
+       An input packet that the reset cut is discarded through its
+       ``in_last``. The tile in progress gives no result, nor do tiles that
+       ended before the reset and whose result packet has not started.
 
 After either reset the engine clears its accumulator banks, so ``in_ready``
-stays 0 for at least 128 ``clk_core`` cycles and rises within 300 ns of the
-later release. A beat offered in the first cycle after release waits. The
+stays 0 for at least 128 ``clk_core`` cycles. At the rated clocks it rises
+within 300 ns of the later release, or of the taking of the last beat that
+holds the core, whichever is later. A beat offered in the first cycle after release waits. The
 first packet that the engine uses must be a CONFIG. The receiver discards a
 result packet whose last beat is a closing beat.
 

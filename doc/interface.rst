@@ -199,15 +199,20 @@ Throughput
 ----------
 
 Peak is 16 L products a ``clk_core`` cycle (32 at L = 2). For the sustained
-workload (two back-to-back tiles of 64 steps, both operands 50% dense at random)
-the engine must average at least 10 L products a cycle (62.5% of peak). The
+workload (two back-to-back tiles of 64 steps, both operands 50% dense at random
+over the 128 rows and the C columns) the engine must average at least 10 L
+products a cycle (62.5% of peak) at every lane count. The
 window runs from the first operand beat taken to the header of the second
 result, which the engine sends a few cycles after the last product of the
 second tile has been added.
 
 With both operands fully dense (128 activations and C weights in every step),
 two back-to-back tiles of 64 steps must average at least 15.2 L products a
-cycle (95% of peak), measured over the same window.
+cycle (95% of peak) at L = 2, and 15.04 L (94% of peak) at L = 3 and L = 4,
+measured over the same window. A partition starts a tile only once its banks
+of the tile before have been drained, and the drain is paced by the output
+stream (1,025 beats at L = 4), so the tile turnover takes a larger share of
+the window as L grows.
 
 Input buffering
 ~~~~~~~~~~~~~~~
@@ -223,9 +228,16 @@ free again once every partition has read all the steps in it. A half may also
 be closed after any complete step when a partition would otherwise wait for
 work.
 
-While the next beat waits for a free half, the engine takes exactly 16 more
-beats after the closing beat (the ACT header that did not fit, or the END) and
-then holds ``in_ready`` low.
+While the next beat waits for a free half, the engine takes 16 more beats
+after the closing beat (the ACT header that did not fit, the END, or the last
+beat of the step after which a half is closed early), not counting beats of
+discarded packets that arrive before the second beat that it keeps, and then
+holds ``in_ready`` low.
+
+The engine keeps the descriptors of four ended tiles until their result
+packets start. A further END waits until the oldest of those packets starts;
+while it waits, the engine takes 14 more beats after that END and then holds
+``in_ready`` low.
 
 Where requests meet
 -------------------
@@ -244,7 +256,8 @@ Resets
 ------
 
 Each reset port is asserted asynchronously. Both clocks must run while a reset
-is low, and each reset must stay low for at least 8 ns (8 ``clk_fab`` cycles).
+is low, and each reset must stay low for at least 8 cycles of the slower of the
+two clocks (8 ns at the rated clocks, 8 ``clk_fab`` cycles).
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -263,21 +276,28 @@ framing on the fabric side:
 
 * ``in_ready`` falls on a ``clk_fab`` edge within 4 cycles of the reset's
   falling edge. Beats taken in between are discarded.
-* A result beat that is being offered stays offered until it is taken. If a
-  result packet is open (its header was taken and its last beat was not), the
-  engine then offers one closing beat. After that, ``out_valid`` stays 0.
+* Until that edge the output keeps moving: up to 4 ordinary result beats, one
+  on each of those ``clk_fab`` edges, may still be taken, and each is correct.
+  The result beat on offer after that edge stays offered until it is taken.
+  If a result packet is open (its header was taken and its last beat was
+  not), the engine then offers one closing beat. After that, ``out_valid``
+  stays 0.
 * The core is held in reset until both of these beats have been taken, even
   when ``rst_core_n`` has risen again.
 * When the engine takes input again, an input packet that was cut by the reset
   is discarded through its ``in_last``. The tile in progress gives no result,
   and every packet is discarded until a CONFIG arrives, as after any reset.
+  Tiles that ended before the reset and whose result packet has not started
+  give no result either.
 
 After a reset
 ~~~~~~~~~~~~~
 
 The engine clears every accumulator bank after each release, so ``in_ready``
-stays 0 for the time that takes, at least 128 ``clk_core`` cycles. ``in_ready``
-rises within 300 ns of the later release of the two resets. A beat offered in the first
+stays 0 for the time that takes, at least 128 ``clk_core`` cycles. At the
+rated clocks ``in_ready`` rises within 300 ns of the later release of the two
+resets, or of the taking of the last beat that holds the core, whichever is
+later. A beat offered in the first
 cycle after release simply waits. The first packet to be used must be a CONFIG.
 The configuration fields are 0 until then.
 

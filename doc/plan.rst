@@ -372,17 +372,22 @@ Power plan
 Reset lengths
 -------------
 
-* The shortest reset pulse is 8 ns (8 ``clk_fab`` cycles, 11.2 ``clk_core``
-  cycles). It must cover the two-flop synchronizer of ``rst_core_n`` into
-  ``clk_fab`` (up to 3 edges, 3 ns) and the hold request back into the core
-  (up to 3 core edges, about 2 ns), so that the core is held before the port
-  pulse ends. The rest of the sequence is held by the handshake itself.
+* The shortest reset pulse is 8 cycles of the slower clock, 8 ns at the
+  rated clocks (8 ``clk_fab`` cycles, 11.2 ``clk_core`` cycles). It must cover
+  the two-flop synchronizer of ``rst_core_n`` into ``clk_fab`` (up to 3
+  ``clk_fab`` edges, 3 ns at the rated clock) and the hold request back into
+  the core (up to 3 ``clk_core`` edges, about 2 ns), at most 6 cycles of the
+  slower clock, so that the core is held before the port pulse ends. The rest
+  of the sequence is held by the handshake itself.
 * From the later release to ``in_ready``: the reset synchronizer (2 core
   cycles), the spine's reset stages (2), the partition's own reset register and
   the bank clear (128 writes and a few cycles of control), the ready status back
   through the spine (2), and the synchronizer into ``clk_fab`` (3 fabric
-  cycles). That is about 140 core cycles and 3 fabric cycles, or 103 ns. The
-  specification allows 300 ns, which the bench checks after every reset.
+  cycles). That is about 140 core cycles and 3 fabric cycles, or 103 ns at
+  the rated clocks. The specification allows 300 ns at the rated clocks,
+  counted from the later release or from the taking of the last beat that
+  holds the core, whichever is later. The bench takes the held result beats
+  by the release and checks it from the release after every reset.
 
 Timing budget
 -------------
