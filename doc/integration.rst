@@ -210,8 +210,10 @@ both clocks at 10 ns. Every clock gate has its test enable on ``scan_en``, so
 all gated clocks, the partitions' root gates included, run while the chains
 shift. In capture ``scan_en`` is 0 and the gates follow their functional
 enables. ``scan_en``, ``scan_in`` and ``scan_out`` get 4 ns of the 10 ns shift
-cycle outside the engine, a budget that the sign-off's shift mode checks:
-it leaves ``scan_en`` free and times it from the port to the test enable of
+cycle outside the engine, each against the clock of the registers that it
+serves. ``scan_en`` serves both, so the tester runs both clocks in phase
+while shifting. That budget is what the sign-off's shift mode checks: it
+leaves ``scan_en`` free and times it from the port to the test enable of
 every scan flop and clock gate, for setup and hold. ``scan_mode`` is static
 and is held at its value in every mode.
 
