@@ -23,7 +23,7 @@ module ope_tb;
   localparam int CUT_BEATS [3] = '{1, RESULT_DATA_BEATS / 3, RESULT_DATA_BEATS - 4};  // result beats taken before a lone reset
   localparam int LONG_STALL_EVERY = 160;  // result beats taken between long out_ready stalls
   localparam int LONG_STALL_CYCLES = 300;
-  localparam real DENSE_PEAK_PCT = WEIGHT_LANES == 2 ? 95.0 : 94.0;  // fully dense tiles, share of peak at least
+  localparam real DENSE_PEAK_PCT = 95.0;    // fully dense tiles, share of peak at least
   localparam int STAGE_ROWS = 256;
   localparam int WGT_ROWS_MAX = 5;          // rows kept free for the WGT at an ACT header
   localparam int HELD_BEATS = 16;           // beats taken after the closing beat of a half
