@@ -60,8 +60,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 if {$ope_mode eq "shift"} {
   set_input_delay {*}$fabric_outside -max $port_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks clk_core] -through [get_nets scan_en] -to [get_clocks clk_fab]
-  set_false_path -from [get_clocks clk_fab] -through [get_nets scan_en] -to [get_clocks clk_core]
+  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+  set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # The flow times scan_en and the scan inputs at the functional period, where
