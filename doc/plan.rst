@@ -451,15 +451,17 @@ it safe.
        times their setup and hold at both levels; the flow still builds the
        enable tree and repairs hold. The timing views are written without
        this exception, so that they carry setup arcs on these pins.
-   * - ``set_false_path`` from each clock through ``scan_en`` to the other
-       clock, in the shift mode, at the top
+   * - ``set_max_delay`` of the shift period from each clock through
+       ``scan_en`` to the other clock, in the shift mode, at the top
      - ``scan_en`` serves the registers of both clocks. The tester runs both
        clocks in phase at 10 ns while shifting and gives ``scan_en`` its
        budget against that one cycle, so the shift mode gives it an input
        delay against each clock and judges each register's test enable
-       against its own clock. The same port taken against the other clock is
-       no crossing, and without these exceptions the crossings' bound of
-       714 ps would time it after the 4 ns outside budget.
+       against its own clock, setup and hold. The same port taken against
+       the other clock is bounded by the shift period instead of the
+       crossings' 714 ps, which is meant for registers that cross between
+       the clocks and would otherwise time it after the 4 ns outside budget;
+       its hold check is left out with the crossings'.
    * - ``set_false_path -setup`` from ``scan_in``, in the functional and
        capture modes, at the top
      - With ``scan_en`` at 0 no scan input reaches a register through an SI

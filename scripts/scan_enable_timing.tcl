@@ -65,21 +65,22 @@ if {$level eq "ope_top"} {
 }
 
 # TIMED PATHS
-# One path to each endpoint that a path from the port reaches.
+# The worst path to each endpoint that a path from the port reaches, in each
+# path group; an endpoint is counted once, whatever the groups that time it.
 set report [open $out w]
 puts $report "scan_en $level $corner enable pins [dict size $expected]"
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
     -group_path_count 10000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set timed 0
-  set others 0
+  set timed {}
+  set others {}
   set worst ""
   foreach path_end $ends {
     set pin [get_full_name [$path_end pin]]
     if {[dict exists $expected $pin]} {
-      incr timed
+      dict set timed $pin 1
     } else {
-      incr others
+      dict set others $pin 1
     }
     set slack [$path_end slack]
     if {$worst eq "" || $slack < $worst} {
@@ -88,10 +89,10 @@ foreach {check delay} {setup max hold min} {
     }
   }
   if {$worst eq ""} {
-    puts $report "scan_en $level $corner $check timed $timed other $others worst none"
+    puts $report "scan_en $level $corner $check timed [dict size $timed] other [dict size $others] worst none"
   } else {
     puts $report [format "scan_en %s %s %s timed %d other %d worst %.1f ps at %s" \
-      $level $corner $check $timed $others [sta::time_sta_ui $worst] $worst_pin]
+      $level $corner $check [dict size $timed] [dict size $others] [sta::time_sta_ui $worst] $worst_pin]
   }
 }
 close $report

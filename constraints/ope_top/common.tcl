@@ -55,13 +55,17 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 # scan_en serves the registers of both clocks. In the shift mode, which times
 # it, the tester runs both clocks in phase at 10 ns and gives scan_en its
 # budget against that one cycle, so scan_en is given against each clock and
-# a register's test enable is judged against its own clock. The same port
-# taken against the other clock is no crossing: those paths are false.
+# a register's test enable is judged against its own clock, setup and hold.
+# The same port taken against the other clock is bounded by the shift
+# period instead of the crossings' 714 ps, which is meant for the registers
+# that cross between the clocks; its hold is left out with theirs.
 if {$ope_mode eq "shift"} {
   set_input_delay {*}$fabric_outside -max $port_budget -add_delay [get_ports scan_en]
   set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
-  set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+  set_max_delay $core_period -ignore_clock_latency \
+    -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+  set_max_delay $core_period -ignore_clock_latency \
+    -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
 }
 
 # The flow times scan_en and the scan inputs at the functional period, where
