@@ -451,17 +451,16 @@ it safe.
        times their setup and hold at both levels; the flow still builds the
        enable tree and repairs hold. The timing views are written without
        this exception, so that they carry setup arcs on these pins.
-   * - ``set_max_delay`` of the shift period from each clock through
-       ``scan_en`` to the other clock, in the shift mode, at the top
-     - ``scan_en`` serves the registers of both clocks. The tester runs both
-       clocks in phase at 10 ns while shifting and gives ``scan_en`` its
-       budget against that one cycle, so the shift mode gives it an input
-       delay against each clock and judges each register's test enable
-       against its own clock, setup and hold. The same port taken against
-       the other clock is bounded by the shift period instead of the
-       crossings' 714 ps, which is meant for registers that cross between
-       the clocks and would otherwise time it after the 4 ns outside budget;
-       its hold check is left out with the crossings'.
+   * - In the shift mode, at the top, the crossings' ``set_max_delay 714``
+       and ``set_false_path -hold`` start at the registers of each clock
+       instead of at the clock
+     - ``scan_en``, given against ``clk_core``, serves the registers of both
+       clocks. The tester runs both clocks in phase at 10 ns while shifting
+       and gives ``scan_en`` its budget against that one cycle, so its paths
+       to the ``clk_fab`` registers are timed as within one cycle, setup and
+       hold, and not held to the crossings' 714 ps, which is meant for the
+       registers that cross between the clocks and would otherwise time the
+       port after its 4 ns outside budget.
    * - ``set_false_path -setup`` from ``scan_in``, in the functional and
        capture modes, at the top
      - With ``scan_en`` at 0 no scan input reaches a register through an SI

@@ -52,22 +52,6 @@ set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max $port_budget [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
 
-# scan_en serves the registers of both clocks. In the shift mode, which times
-# it, the tester runs both clocks in phase at 10 ns and gives scan_en its
-# budget against that one cycle, so scan_en is given against each clock and
-# a register's test enable is judged against its own clock, setup and hold.
-# The same port taken against the other clock is bounded by the shift
-# period instead of the crossings' 714 ps, which is meant for the registers
-# that cross between the clocks; its hold is left out with theirs.
-if {$ope_mode eq "shift"} {
-  set_input_delay {*}$fabric_outside -max $port_budget -add_delay [get_ports scan_en]
-  set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
-  set_max_delay $core_period -ignore_clock_latency \
-    -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
-  set_max_delay $core_period -ignore_clock_latency \
-    -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
-}
-
 # The flow times scan_en and the scan inputs at the functional period, where
 # their only budget is the shift mode's at 10 ns. Their setup paths are left
 # out of the flow, which still builds the enable tree and repairs hold. The
@@ -123,7 +107,20 @@ if {$ope_mode in {shift capture}} {
 # the asynchronous clocks through synchronizers or synchronizer-qualified FIFO
 # words. A bound of one core period keeps the skew between the bits of a Gray
 # pointer and the age of a FIFO word below one destination cycle.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_max_delay 714 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+#
+# scan_en, given against clk_core, serves the registers of both clocks. In
+# the shift mode, which times it, the tester runs both clocks in phase at
+# 10 ns and gives scan_en its budget against that one cycle, so its paths to
+# the clk_fab registers are timed as within one cycle, setup and hold, and
+# the crossings' bounds start at the registers that cross.
+if {$ope_mode eq "shift"} {
+  set core_crossing [all_registers -clock clk_core]
+  set fabric_crossing [all_registers -clock clk_fab]
+} else {
+  set core_crossing [get_clocks clk_core]
+  set fabric_crossing [get_clocks clk_fab]
+}
+set_max_delay 714 -ignore_clock_latency -from $core_crossing -to [get_clocks clk_fab]
+set_max_delay 714 -ignore_clock_latency -from $fabric_crossing -to [get_clocks clk_core]
+set_false_path -hold -from $core_crossing -to [get_clocks clk_fab]
+set_false_path -hold -from $fabric_crossing -to [get_clocks clk_core]
