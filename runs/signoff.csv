@@ -7,13 +7,13 @@ ope_part,cell_area_um2,11686.5
 ope_part,core_area_um2,24120.3
 ope_part,die_area_um2,24797.9
 ope_part,excepted_endpoints,16
-ope_part,exceptions,7
+ope_part,exceptions,6
 ope_part,hold_slack_ns,0.011659
 ope_part,period_ns,0.714
 ope_part,power_mw,111.804
 ope_part,setup_slack_ns,0.025054
 ope_part,synth_cells,68236
-ope_part,timed_endpoints,86465
+ope_part,timed_endpoints,100447
 ope_part,wire_length_um,581696
 ope_top,bench_dense_peak_pct,96.51
 ope_top,bench_idle_end_ns,2890.7
