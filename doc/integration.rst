@@ -379,16 +379,19 @@ from the committed file, or an SRAM cell that is not an empty black box.
 What is open
 ------------
 
-- Sign-off. The partition is signed off in release 1.0 (release run,
-  SIGNOFF PASS with 29 checks passed), and its 1.1 layout (run P15) passed
-  a whole recording run with 28 checks, again with the shift mode that
-  times ``scan_en`` (commit 97c4ed5). The top is not signed off: the
-  release run of 1.0 failed on the IR check alone, on its ``tool:`` row, and
-  release 1.1's top (run T31) gave SIGNOFF OPEN in its whole recording run,
-  with 28 checks passed and the IR check open on that row. That run held
-  ``scan_en`` constant; the top's sign-off timing run with the shift mode
-  that times it is still to be made, and the project's own check times all
-  of the top's test enables from the port with positive slack.
+- Sign-off. The partition is signed off in release 1.0 (release run, SIGNOFF
+  PASS with 29 checks passed), and its 1.1 layout (run P15) passed a whole
+  recording run with 28 checks, again with the shift mode that times
+  ``scan_en`` (commit 97c4ed5). The top is not signed off: the release run
+  of 1.0 failed on the IR check alone, on its ``tool:`` row, and release
+  1.1's top (run T31) gave SIGNOFF OPEN in its whole recording run, with 28
+  checks passed and the IR check open on that row. That run held ``scan_en``
+  constant. A whole run with the shift mode that times it (the constraints
+  of commit 789b45d) passed the slack check, 57 of 57 items, the crossing
+  check and every other check that it finished, and was stopped before its
+  constraint audits, the IR check and the routing check had ended; the
+  project's own check times all of the top's test enables from the port with
+  positive slack.
 - IR drop. The sign-off command's IR check at the top stays open in
   ``signoff/pending`` as a ``tool:`` row. The stand-in reads the top within
   its share, and the partition over its share on VSS at one SRAM clock
