@@ -164,12 +164,15 @@ to 3 ``clk_fab`` edges) and the hold request back into the core (up to 3
        that shares this reset restarts its own packets.
    * - ``rst_core_n`` alone
      - ``in_ready`` falls on a ``clk_fab`` edge within 4 cycles, and beats
-       taken in between are discarded. Up to that edge up to 4 ordinary
-       result beats may still be taken, each correct. The result beat on
-       offer after it stays on offer until it is taken. If a result packet
-       is open, one closing beat follows (all 512 data bits at 1,
-       ``out_last`` high), and ``out_valid`` then stays 0. The core stays in
-       reset until both beats are taken, even when ``rst_core_n`` has risen.
+       taken in between are discarded. Up to the edge at which the engine
+       sees the reset (within 4 cycles, and the edge at which ``in_ready``
+       falls if it is still high), up to 4 ordinary result beats may still
+       be taken, each correct. The result beat on offer after that edge stays
+       on offer until it is taken, and one more ordinary beat, also correct,
+       may follow it. If a result packet is then open, one closing beat
+       follows (all 512 data bits at 1, ``out_last`` high), and ``out_valid``
+       then stays 0. The core stays in reset until these beats are taken,
+       even when ``rst_core_n`` has risen.
        An input packet that the reset cut is discarded through its
        ``in_last``. The tile in progress gives no result, nor do tiles that
        ended before the reset and whose result packet has not started.

@@ -230,9 +230,12 @@ work.
 
 While the next beat waits for a free half, the engine takes 16 more beats
 after the closing beat (the ACT header that did not fit, the END, or the last
-beat of the step after which a half is closed early), not counting beats of
-discarded packets that arrive before the second beat that it keeps, and then
-holds ``in_ready`` low.
+beat of the step after which a half is closed early), not counting beats that
+it drops on arrival (every beat of a packet that it does not take at its
+header, and the beats of a packet past the length that its header gives) when
+they arrive before the second beat that it keeps, and then holds ``in_ready``
+low. The beats of a malformed packet whose header was taken count up to that
+length.
 
 The engine keeps the descriptors of four ended tiles until their result
 packets start. A further END waits until the oldest of those packets starts;
@@ -276,14 +279,16 @@ framing on the fabric side:
 
 * ``in_ready`` falls on a ``clk_fab`` edge within 4 cycles of the reset's
   falling edge. Beats taken in between are discarded.
-* Until that edge the output keeps moving: up to 4 ordinary result beats, one
+* Until the ``clk_fab`` edge at which the engine sees the reset (within 4
+  cycles of the falling edge, and the edge at which ``in_ready`` falls if it
+  is still high), the output keeps moving: up to 4 ordinary result beats, one
   on each of those ``clk_fab`` edges, may still be taken, and each is correct.
-  The result beat on offer after that edge stays offered until it is taken.
-  If a result packet is open (its header was taken and its last beat was
-  not), the engine then offers one closing beat. After that, ``out_valid``
-  stays 0.
-* The core is held in reset until both of these beats have been taken, even
-  when ``rst_core_n`` has risen again.
+  After that edge the result beat on offer stays offered until it is taken,
+  and one more ordinary beat may follow it, also correct. If a result packet
+  is then open (its header was taken and its last beat was not), the engine
+  offers one closing beat. After that, ``out_valid`` stays 0.
+* The core is held in reset until these beats have been taken, even when
+  ``rst_core_n`` has risen again.
 * When the engine takes input again, an input packet that was cut by the reset
   is discarded through its ``in_last``. The tile in progress gives no result,
   and every packet is discarded until a CONFIG arrives, as after any reset.

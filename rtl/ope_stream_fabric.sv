@@ -31,7 +31,7 @@ module ope_stream_fabric
 
   typedef enum logic [1:0] {
     RUN,
-    FLUSH,    // core reset seen: finish the offered beat, then close the packet
+    FLUSH,    // core reset seen: finish the beats in the slots, then close the packet
     REQUEST,  // pointers cleared, core held until it acknowledges
     RELEASE   // core released, waiting for the acknowledge to fall
   } sequence_t;
@@ -134,8 +134,9 @@ module ope_stream_fabric
   end
 
   // OUTPUT SLOTS
-  // A core reset keeps only the beat on offer. The slot behind it is dropped,
-  // so the closing beat follows the offered beat directly.
+  // On the edge that sees a core reset, the slot behind the beat on offer is
+  // dropped unless the same edge refills it: the refill takes priority. So
+  // one more ordinary beat may follow the offered beat before the closing beat.
   logic slot_fill;
   logic drop_behind;
 
