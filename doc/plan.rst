@@ -238,13 +238,13 @@ asynchronous reset.
   ``in_ready`` and ``out_valid`` are gated by the fabric synchronizer's output,
   so they are 0 while ``rst_fab_n`` is low.
 * The fabric side sees a lone core reset through a two-flop synchronizer on
-  ``rst_core_n``. It then lowers ``in_ready`` on its next edge and reads
-  the output FIFO no more after it. On that edge it drops the beat that waits behind
-  the offered result beat, but a slot that the same edge refills keeps its
-  beat, because the refill takes priority, so one more ordinary beat may
-  follow the offered one. It waits until both output slots are empty,
-  sends the closing beat if a result packet is open, and clears its FIFO
-  pointers. The core clears its own pointers only
+  ``rst_core_n``. It then lowers ``in_ready`` on its next edge and reads the
+  output FIFO no more after it. On that edge it drops the beat that waits
+  behind the offered result beat, but a slot that the same edge refills keeps
+  its beat, because the refill takes priority, so one more ordinary beat may
+  follow the offered one. It waits until both output slots are empty, sends
+  the closing beat if a result packet is open, and clears its FIFO pointers.
+  The core clears its own pointers only
   while it sees the hold request, never by its reset alone, because the fabric
   side would otherwise see the output FIFO's write pointer jump and read stale
   entries.
