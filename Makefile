@@ -447,7 +447,9 @@ OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
 
 signoff-part: $(PART)/final.gds
 	$(SIGNOFF) run signoff/ope_part.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_part
-signoff-top: $(TOP)/final.gds bump-sources
+# The top's run reads the partition's views at every corner, the typical one
+# too, which the top's own layout stages do not need.
+signoff-top: $(TOP)/final.gds bump-sources $(PART_VIEWS)
 	$(SIGNOFF) run signoff/ope_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ope_top
 
 signoff-runs:
