@@ -23,12 +23,12 @@ ope_top,cell_area_um2,21183.8
 ope_top,core_area_um2,209704
 ope_top,die_area_um2,211779
 ope_top,excepted_endpoints,9692
-ope_top,exceptions,15
+ope_top,exceptions,14
 ope_top,hold_slack_ns,0.000182
 ope_top,max_delays_ns,0.714
 ope_top,period_ns,0.714
 ope_top,power_mw,527.439
 ope_top,setup_slack_ns,0.015012
 ope_top,synth_cells,88735
-ope_top,timed_endpoints,218079
+ope_top,timed_endpoints,253390
 ope_top,wire_length_um,1.45596e+06
