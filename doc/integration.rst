@@ -389,12 +389,14 @@ What is open
   of 1.0 failed on the IR check alone, on its ``tool:`` row, and release
   1.1's top (run T31) gave SIGNOFF OPEN in its whole recording run, with 28
   checks passed and the IR check open on that row. That run held ``scan_en``
-  constant. A whole run with the shift mode that times it (the constraints
-  of commit 789b45d) passed the slack check, 57 of 57 items, the crossing
-  check and every other check that it finished, and was stopped before its
-  constraint audits, the IR check and the routing check had ended; the
-  project's own check times all of the top's test enables from the port with
-  positive slack.
+  constant. With the shift mode that times it (the constraints of commit
+  789b45d), the partition passed a whole run again, and the top passed a run
+  of the nine checks that read the constraints (the timing checks, the
+  crossing check and the constraint audits); the top's whole run with those
+  constraints was stopped before its IR and routing checks had ended, and
+  those two checks, which do not read the constraints, last ended in the
+  top's whole recording run. The project's own check times all of the top's
+  test enables from the port with positive slack.
 - IR drop. The sign-off command's IR check at the top stays open in
   ``signoff/pending`` as a ``tool:`` row. The stand-in reads the top within
   its share, and the partition over its share on VSS at one SRAM clock
