@@ -364,6 +364,17 @@ check-part-cells: $(PART)/final.gds
 check-top-cells: $(TOP)/final.gds
 	$(PYTHON) scripts/check_cells.py --block ope_top --def $(TOP)/final.def --lefs $(TOP_LEFS)
 
+# Every via cut of the final GDS, over the whole die, against the kit's
+# enclosure rules on two opposite sides. The partition draws cuts up to V5
+# (its pins are on M6), the top up to V8.
+.PHONY: check-part-vias check-top-vias
+check-part-vias: $(PART)/final.gds
+	$(KLAYOUT) -b -r scripts/check_via_enclosure.py -rd gds=$(PART)/final.gds -rd block=ope_part \
+	  -rd vias="V1 V2 V3 V4 V5" -rd threads=$(THREADS)
+check-top-vias: $(TOP)/final.gds
+	$(KLAYOUT) -b -r scripts/check_via_enclosure.py -rd gds=$(TOP)/final.gds -rd block=ope_top \
+	  -rd vias="V1 V2 V3 V4 V5 V6 V7 V8" -rd threads=$(THREADS)
+
 check-part-clocks: $(PART)/route.odb
 	$(PYTHON) scripts/check_clocks.py --block ope_part --report $(PART)/reports/route_clock.txt --periods clk_core=714
 check-top-clocks: $(TOP)/eco.odb
@@ -441,6 +452,7 @@ scan-enable-timing:
 .PHONY: signoff signoff-part signoff-top signoff-runs own-checks layout-checks run-checks
 SIGNOFF_FLAGS ?= --record
 LAYOUT_CHECKS := check-part-route check-top-route check-part-cells check-top-cells check-part-clocks check-top-clocks \
+  check-part-vias check-top-vias \
   scan-part scan-top xcheck-part xcheck-top power-simulation
 RUN_CHECKS := power-figures ir-estimate-final flat-timing scan-enable-timing
 OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
