@@ -361,6 +361,12 @@ Power plan
   inside the partition edge, feeds none of them. Fifteen of the sixteen edge
   and net pairs needed one, where the outer bank columns drew their current
   along 5.0 to 9.7 um of M6 from the edge.
+* The east partition ends 0.36 um short of the core's edge, and the grid
+  adds a 32 nm M7 strap of VSS in that channel beside the partition, where
+  the channel's M5 strap of VSS meets no M6 strap. Each of its ends that lies on an M8 strap of
+  VSS is carried to that strap's far edge, as the regular M7 straps are, so
+  that its end cuts keep the kit's V7 enclosure (V7.M7.EN.1, 11 nm on two
+  opposite sides); the floorplan log prints it as a ``channel strap`` line.
 * The project's IR estimate places each partition's current where its own
   layout draws it, at the crossings of its M5 straps with its M6 pins, takes
   the sign-off command's resistance for M8 and M9, and states the drop

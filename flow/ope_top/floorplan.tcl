@@ -250,6 +250,56 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ope_part -h
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
 pdngen
 
+# CHANNEL STRAPS
+# In the 0.36 um between the east partition and the core's edge, whose M5
+# strap of VSS meets no M6 strap beside the partition, the grid adds an M7
+# strap narrower than the regular ones, which ends flush with the via arrays
+# that join it to M6 and M8. Its end cut then has under 11 nm of M7 beyond
+# it and none at its sides, which breaks V7.M7.EN.1 (11 nm on two opposite
+# sides). Each end of such a strap that lies on an M8 strap of its net is
+# carried to that strap's far edge, as the regular M7 straps are.
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set m8_layer [[ord::get_db_tech] findLayer M8]
+set narrow_limit [expr {round($m7_width * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block_db findNet $net_name]
+  set m8_boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8_layer} {
+        lappend m8_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7_layer || [$box getDX] >= $narrow_limit} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      set new_y1 $y1
+      set new_y2 $y2
+      foreach m8 $m8_boxes {
+        lassign $m8 m8_x1 m8_y1 m8_x2 m8_y2
+        if {$m8_x1 > $x1 || $m8_x2 < $x2} {
+          continue
+        }
+        if {$m8_y1 <= $y1 && $y1 <= $m8_y2} {
+          set new_y1 [expr {min($new_y1, $m8_y1)}]
+        }
+        if {$m8_y1 <= $y2 && $y2 <= $m8_y2} {
+          set new_y2 [expr {max($new_y2, $m8_y2)}]
+        }
+      }
+      puts [format "channel strap: %s on M7 at x %.3f-%.3f um, y %.3f-%.3f um carried to %.3f-%.3f um" \
+        $net_name [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y1) / $dbu}] \
+        [expr {double($y2) / $dbu}] [expr {double($new_y1) / $dbu}] [expr {double($new_y2) / $dbu}]]
+      odb::dbSBox_create $swire $m7_layer $x1 $new_y1 $x2 $new_y2 STRIPE
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
 # SCAN SWAP
 # The swapped flops are new instances, so their supply pins are joined again.
 scan_swap $scan_enable_port $scan_exclude
