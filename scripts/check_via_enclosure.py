@@ -167,9 +167,9 @@ def main():
                   f"enclosure left/right/bottom/top {'/'.join(figures)} nm")
 
     if missed_total and listed:
-        print(f"OPEN {block_name} via enclosure: {missed_total} short cuts, listed as {key}")
+        print(f"OPEN {block_name} via enclosure: short cuts {missed_total}, listed as {key}")
     elif missed_total:
-        print(f"FAIL {block_name} via enclosure: {missed_total} short cuts and no row {key} in {pending_path}")
+        print(f"FAIL {block_name} via enclosure: short cuts {missed_total} and no row {key} in {pending_path}")
         failed = True
     elif listed:
         print(f"FAIL {block_name} via enclosure: every cut is met, remove the row {key}")
