@@ -396,7 +396,13 @@ What is open
   constraints was stopped before its IR and routing checks had ended, and
   those two checks, which do not read the constraints, last ended in the
   top's whole recording run. The project's own check times all of the top's
-  test enables from the port with positive slack.
+  test enables from the port with positive slack. The top's layout is now
+  run T32, T31 with the grid's narrow VSS strap east of ``u_part3`` carried
+  over the M8 straps that it ends on, which mends a V7 enclosure fault. On
+  T32 the command's placement, grid, macro, routing, LVS, DRC and levels
+  checks passed and its IR check read as on T31; its timing and constraint
+  checks were not run again, since the netlist, placement and signal wiring
+  are T31's.
 - IR drop. The sign-off command's IR check at the top stays open in
   ``signoff/pending`` as a ``tool:`` row. The stand-in reads the top within
   its share, and the partition over its share on VSS at one SRAM clock
@@ -414,7 +420,11 @@ What is open
   the whole dies: 206 of the partition's 255 windows in twenty draws (the
   windows never drawn lie mostly over the bank SRAMs and along the north
   edge) and about 600 of the top's 2,205 in two draws on release 1.0's
-  layout; on release 1.1's top (run T31), 441 windows in one draw.
+  layout; on release 1.1's top, 441 windows in one draw on run T31 and in
+  each of two draws on run T32. The enclosure of every via cut on two
+  opposite sides is measured over both whole dies by the project's check
+  (``make check-part-vias check-top-vias``), which passes on runs P15 and
+  T32. The deck's other rules were not checked on the whole dies.
 - The SRAM timing views are typical only, so slacks through the SRAMs stay
   estimates until the real memories' views replace them.
 - The release run of 1.1 on a clean checkout has not been made.

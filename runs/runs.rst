@@ -552,3 +552,14 @@ area the cells and macros over the core as the layout tool reports it.
      - 0
      - 132,023 um2, 63%
      - Release 1.1 runs; sign-off record
+   * - T32
+     - 238912a
+     - ope_top
+     - routed, ECO
+     - +29.8
+     - 0
+     - +16.0
+     - 662
+     - 0
+     - 132,023 um2, 63%
+     - Sign-off of the routed passes, via enclosure (T31 with the channel strap carried over its M8 straps)
